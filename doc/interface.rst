@@ -1,0 +1,485 @@
+.. ==========================================================================
+.. interface.rst : Goosefish-STE ports, messages and registers
+.. ==========================================================================
+
+=====================================
+Goosefish-STE interface specification
+=====================================
+
+1. Overview
+===========
+
+Goosefish-STE (top module ``ste``) is the stop-order trigger engine of one
+traded contract. It takes order messages from the gateway, trade prints from
+the matcher, and returns acknowledgments to the gateway and elected stop
+orders to the matcher. Configuration and status are on APB, and production
+test is reached through an IEEE 1149.1 TAP and twelve scan chains.
+
+Everything in this document is seen at the ports. A verification engineer
+should be able to build a scoreboard from it without reading the RTL. The
+parameter ``WINDOW_TICKS`` (W below) is 1,024 in the delivered design.
+
+2. Clocks and resets
+====================
+
+2.1 Clock domains
+-----------------
+
+The block has three clocks, each asynchronous to the others in functional
+mode.
+
+=========  ===========  ==========  ==============================================
+Clock      Frequency    Period      Logic
+=========  ===========  ==========  ==============================================
+``clk``    830.08 MHz   1,205 ps    the engine, the registers, MBIST, the macros
+``pclk``   100 MHz      10 ns       APB bridge (fed from ``clk`` in test mode)
+``tck``    25 MHz       40 ns       TAP controller and its data registers
+=========  ===========  ==========  ==============================================
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset pin. ``rst_n`` and ``presetn`` pass
+through a two-stage synchronizer in their own domain and then reset every
+flip-flop of that domain synchronously. ``trst_n`` resets the TAP
+asynchronously, as IEEE 1149.1 requires. The minimum lengths below cover the
+synchronizer and one cycle of synchronous reset, and include a one-cycle
+margin.
+
+==========  ================  ===================================================
+Reset       Minimum low time  Effect of this reset alone
+==========  ================  ===================================================
+``rst_n``   4 ``clk`` cycles  Empties both ladders and the order store, frees
+                              every entry, clears the watermarks, the cascade,
+                              the halt, every register to its reset value, the
+                              tag and election sequence counters, and aborts a
+                              running MBIST without a restart.
+``presetn`` 4 ``pclk`` cycles Resets the APB bridge. A transfer in progress is
+                              abandoned, and the core registers keep their
+                              contents.
+``trst_n``  1 ``tck`` cycle   Resets the TAP to Test-Logic-Reset, clears
+                              SCAN_MODE and the MBIST run request. A running
+                              MBIST finishes, and its status stays readable.
+==========  ================  ===================================================
+
+A reset acts two ``clk`` (or ``pclk``) edges after its pin falls, because of the
+synchronizer. Transfers accepted on the gateway and matcher ports in those two
+cycles are discarded by the reset, without an acknowledgment or election. From
+the edge at which the reset acts until two edges after the pin rises, every
+ready and valid output of that domain is low, so no port accepts a transfer
+while the logic behind it is in reset. A transfer can be accepted in the first
+cycle in which a ready output is high again.
+
+The resets can be asserted in any combination and any order. Asserted
+together, each has the effect listed above.
+
+2.3 Crossings during a reset
+----------------------------
+
+The following table gives the outcome of a reset in each phase of a transfer
+between clocks.
+
+====================================  =========================================================
+Case                                  Outcome
+====================================  =========================================================
+``rst_n`` during an APB transfer      The transfer stalls (``apb_pready`` low) while the core
+                                      is in reset and completes after it. A write completes
+                                      either before the reset acts, which then clears it, or
+                                      after the reset, on the reset registers. A read returns
+                                      the value before or after the reset. The order is free,
+                                      and a transfer is never lost or performed twice.
+``presetn`` during an APB transfer    The transfer is abandoned. A write that the core has
+                                      already taken stays. The bridge accepts the next transfer
+                                      only after the core has dropped its acknowledge.
+``trst_n`` during MBIST               The run finishes. ``trst_n`` clears the request, which
+                                      starts nothing, and status stays readable after it.
+``rst_n`` during MBIST                The run stops, the pass and fail bits clear, and no run
+                                      starts again without a new rising request.
+``rst_n`` or ``trst_n`` after MBIST   No macro is written and no run starts.
+====================================  =========================================================
+
+3. Ports
+========
+
+Every output is driven by a flip-flop, and every input is captured in a
+flip-flop, through a two-entry skid buffer on each valid/ready interface. A
+transfer happens on a rising ``clk`` edge at which valid and ready are both
+high. The port list is given in the following table.
+
+========================  =====  =====  ===========================================
+Port                      Dir    Width  Function
+========================  =====  =====  ===========================================
+``clk``                   in     1      core clock
+``rst_n``                 in     1      core reset, active low
+``gw_order_valid``        in     1      order message valid
+``gw_order_ready``        out    1      order message ready
+``gw_order_data``         in     128    order message (section 4.1)
+``gw_ack_valid``          out    1      acknowledgment valid
+``gw_ack_ready``          in     1      acknowledgment ready
+``gw_ack_data``           out    64     acknowledgment (section 4.2)
+``mt_print_valid``        in     1      trade print valid
+``mt_print_ready``        out    1      trade print ready, low only in reset or MBIST
+``mt_print_data``         in     64     trade print (section 4.3)
+``mt_elect_valid``        out    1      election valid
+``mt_elect_ready``        in     1      election ready
+``mt_elect_data``         out    128    election (section 4.4)
+``mt_halt``               out    1      cascade halted, a level
+``pclk``                  in     1      APB clock
+``presetn``               in     1      APB reset, active low
+``apb_psel``              in     1      APB select
+``apb_penable``           in     1      APB enable
+``apb_pwrite``            in     1      APB write
+``apb_paddr``             in     12     APB byte address
+``apb_pwdata``            in     32     APB write data
+``apb_prdata``            out    32     APB read data
+``apb_pready``            out    1      APB ready
+``apb_pslverr``           out    1      APB error
+``tck``                   in     1      TAP clock
+``trst_n``                in     1      TAP reset, active low
+``tap_tms``               in     1      TAP mode select
+``tap_tdi``               in     1      TAP data in
+``tap_tdo``               out    1      TAP data out, changes on the falling ``tck`` edge
+``scan_en``               in     1      scan shift enable
+``scan_in``               in     12     scan chain inputs
+``scan_out``              out    12     scan chain outputs
+========================  =====  =====  ===========================================
+
+``mt_print_ready`` is high whenever the core is out of reset and MBIST is not
+running, so prints are never back-pressured. ``gw_order_ready`` falls when the
+order skid buffer is full, and ``mt_elect_valid`` and ``gw_ack_valid`` hold
+their data until accepted.
+
+The west-edge pin order, from north to south, is: gateway order in, gateway
+acknowledgment out, then matcher print in, matcher election out and
+``mt_halt``. Within each interface the order is valid, ready, then data from
+the most significant bit down. This order is frozen with the outline.
+
+4. Message formats
+==================
+
+Prices are unsigned 32-bit tick counts. The level of a price ``p`` is the
+exact difference ``p - WINDOW_BASE`` (33 bits, signed, with no wrap). A level below 0 is the sentinel
+-1, and a level of W or more is the sentinel W.
+
+4.1 Order message
+-----------------
+
+The order message on ``gw_order_data`` carries an insert or a cancel, as given
+in the following table. Fields that an opcode does not use are ignored.
+
+=========  ==================  ===========================================
+Bits       Insert              Cancel
+=========  ==================  ===========================================
+127:124    opcode 4'h1         opcode 4'h2
+123        side (0 buy, 1 sell)  ignored
+122        kind (0 market, 1 limit)  ignored
+121:116    ignored             ignored
+115:96     quantity            ignored
+95:64      stop price          ignored
+63:48      limit offset        tag of the order to cancel
+           (signed, ticks)
+47:42      ignored             ignored
+41:32      ignored             handle of the order to cancel
+31:0       client reference    client reference
+=========  ==================  ===========================================
+
+4.2 Acknowledgment
+------------------
+
+Every order message gets exactly one acknowledgment, in the order in which the
+messages were accepted. The acknowledgment format is given in the following
+table.
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+63:60    status (see below)
+59:58    zero
+57:48    handle of the entry (inserted or cancelled), else zero
+47:32    tag of the entry (inserted or cancelled), else zero
+31:0     client reference, copied from the order message
+=======  =================================================================
+
+The status codes are listed in the following table.
+
+======  =====================  =================================================
+Code    Name                   Meaning
+======  =====================  =================================================
+0       ``INSERTED``           the stop rests in its ladder
+1       ``CANCELLED``          the entry was live with this tag and is cancelled
+2       ``REJECT_CROSSED``     the stop price is already crossed (section 5.3)
+3       ``REJECT_WINDOW``      the stop price lies outside the window
+4       ``REJECT_FULL``        no free entry and no cancelled entry to reclaim
+5       ``NOT_FOUND``          cancel of an entry that is free, elected, already
+                               cancelled, or has another tag
+6       ``REJECT_MALFORMED``   unknown opcode, or an insert of quantity zero
+======  =====================  =================================================
+
+Bits 59:58 are zero in every acknowledgment.
+
+4.3 Trade print
+---------------
+
+The print format is given in the following table.
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+63:32    trade price
+31:0     trade quantity and sequence, not used by the engine
+=======  =================================================================
+
+4.4 Election
+------------
+
+Each elected stop is sent as one election message, with the fields given in
+the following table.
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+127      side (0 buy, 1 sell)
+126      kind (0 market, 1 limit)
+125:116  handle of the elected entry
+115:96   quantity
+95:64    stop price (``WINDOW_BASE`` plus level)
+63:32    limit price: stop price plus the sign-extended limit offset, modulo
+         2^32, for both kinds
+31:16    tag of the elected entry
+15:0     election sequence number, counting from 0 after ``rst_n``
+=======  =================================================================
+
+5. Operation
+============
+
+5.1 Inserts
+-----------
+
+An insert is checked and committed in this order: malformed, window, store
+full, crossed. An accepted insert takes a free entry of the order store,
+gets the next tag, and rests at the tail of its level, behind every stop of
+that level accepted before it. The tag is the count of inserts accepted since
+``rst_n``, modulo 65,536 (the first accepted insert gets tag 0). A rejected
+insert consumes no tag. The handle is any free entry and must be taken as
+opaque. The free map searches from a start that rotates after every
+allocation, so a freed entry is not handed out again until the search has
+passed over it.
+
+When no entry is free but cancelled entries remain, the insert waits for the
+reclaim pass to free one and is then accepted. ``REJECT_FULL`` is given only
+when all 1,024 entries hold live stops.
+
+5.2 Cancels
+-----------
+
+A cancel names a handle and a tag. If the entry is allocated, live, and holds
+that tag, it is marked cancelled (a tombstone) and the acknowledgment is
+``CANCELLED``. Otherwise it is ``NOT_FOUND``, and nothing changes. A cancelled
+stop is never elected. Its entry is freed either when a walk passes it or by
+the reclaim pass (section 5.7).
+
+Because the tag counts inserts, a cancel that arrives after its order was
+elected and its entry reused does not match the new order until 65,536
+further inserts.
+
+5.3 Crossing
+------------
+
+A buy stop at price ``s`` is crossed by a print at or above ``s``, and a sell
+stop by a print at or below ``s``. Each side keeps a watermark: the highest
+print for buy and the lowest for sell while crossed levels of that side are
+pending, and the last print once none is pending. Before any print after
+``rst_n`` the buy watermark is level -1 and the sell watermark is level W, so
+nothing is crossed.
+
+An insert is crossed, and rejected with ``REJECT_CROSSED``, if its level is at
+or below the buy watermark (buy) or at or above the sell watermark (sell), in
+the cycle in which it commits. A print and an insert that arrive together are
+ordered freely, but the outcome is always consistent: an insert that is
+accepted at a price that the print crosses is elected by that print.
+
+Prints beyond an edge of the window clamp to the sentinels. A print above the
+window crosses every buy level and no sell level, and a print below it crosses
+every sell level and no buy level. A stop at the edge level is crossed only by
+a print that reaches its price.
+
+The block keeps the last print's full 32-bit price. When ``WINDOW_BASE`` is
+written after a print, both watermarks are recomputed from that price against
+the new base before another insert can commit. Before the first print after
+``rst_n`` they stay at the sentinels.
+
+5.4 Elections
+-------------
+
+Every level that a print crosses is walked, and each live stop in it is
+elected once. A crossed level that holds only cancelled entries is walked too,
+and opens a cascade like any other crossed level. Within a side, levels are served in price priority (buy from the
+lowest crossed price upward, sell from the highest downward), and within a
+level in time priority, in the order in which the inserts were accepted. When
+both sides have crossed levels pending, the order between the sides is free,
+but a level is always walked to its end before the other side's next level
+starts. An elected entry is freed.
+
+With no contention and a live head entry, the first election of a print is
+offered on ``mt_elect_valid`` within eight cycles of the print's acceptance,
+and a level's stops follow at one per cycle while ``mt_elect_ready`` is high.
+The next crossed level's first order-store read follows the last read of the
+previous level within four cycles.
+
+5.5 Cascades and halts
+----------------------
+
+A cascade opens with the first print that crosses a level while no cascade is
+open. Its reference is that print's price, and its count starts at zero. It
+stays open while any crossed level is pending or being walked, or an election
+waits to be accepted, and for ``QUIET_CYCLES`` cycles after the last of these
+and after the last accepted election or crossing print. Then it closes.
+
+The block halts when either limit is reached:
+
+* band: an accepted print differs from the cascade's reference by more than
+  ``BAND_TICKS`` (a value of 0 disables the band);
+* count: the cascade's election count reaches ``ELECT_LIMIT`` (0 disables the
+  count).
+
+On a halt the walk stops after the entry in progress and writes the rest of
+the level back to its table, and ``mt_halt`` rises. Elections built before the
+halt are still delivered, so a count halt delivers exactly ``ELECT_LIMIT``
+elections in the cascade. While halted, prints, inserts, cancels and reclaim
+run, and new crossings are only recorded. A write of 1 to ``HALT_CLEAR``
+lowers ``mt_halt`` and closes the cascade. It has no effect while the block is
+not halted. A halted cascade does not close by quiet time, and the first
+cause of a halt is the only one recorded in ``STATUS``. If crossed stops are still pending,
+a new cascade opens at once, with the last print as its reference and a count
+of zero, and the walk resumes.
+
+5.6 Window base
+---------------
+
+A write to ``WINDOW_BASE`` is accepted only when both occupancy bitmaps are
+empty. Otherwise it is refused with ``apb_pslverr`` and has no effect. A level
+that holds only cancelled entries counts as occupied until reclaim frees it.
+
+5.7 Reclaim
+-----------
+
+Whenever the walk is idle or halted, and no insert or cancel is waiting
+(except an insert that waits for a free entry), the reclaim pass visits the occupied levels of both sides in rotation and removes
+cancelled entries from their lists. Each unlink updates the level table in
+the same atomic sequence, before the entry is freed. Reclaim runs while any
+cancelled entry remains (``TOMBSTONES`` not zero). It yields to a crossing
+print at an entry boundary and restarts the level from its table after any
+other sequence. Reclaim has no effect that is seen at the ports except the
+freed entries (``FREE_ENTRIES``, ``TOMBSTONES``, and ``STATUS`` empty bits).
+
+5.8 Order freedom
+-----------------
+
+Requests that can meet on one level, entry, bank or register are resolved as
+given in the following table.
+
+===========================================  ================================================
+Requests                                     Outcome
+===========================================  ================================================
+insert and print on the same level           consistent either way (section 5.3)
+cancel and the walk of its level             the stop is either elected or cancelled, never
+                                             both; the acknowledgment tells which
+cancel and reclaim of its entry              not possible: reclaim frees only cancelled
+                                             entries
+insert and reclaim of the same level         the insert goes to the tail; reclaim restarts
+                                             the level
+APB write and the core using the register    the new value applies from the next print or
+                                             insert that the core takes after the write
+APB ``WINDOW_BASE`` and an insert            the insert is checked against one base only
+TAP MBIST start and traffic                  the core is reset when MBIST starts
+``HALT_CLEAR`` and a new halt                the clear applies first, then the new cascade
+                                             counts from zero
+===========================================  ================================================
+
+6. APB registers
+================
+
+APB accesses are 32-bit and word aligned. Each access crosses into ``clk``
+and takes about ten ``pclk`` cycles (``apb_pready`` low meanwhile). An access
+to an unmapped address, a misaligned address, or a write to a read-only
+register completes with ``apb_pslverr`` high, read data zero, and no effect.
+Reserved bits read 0 and ignore writes. While the core is in reset or MBIST
+runs, accesses stall. The register map is given in the following table.
+
+=======  =====================  ====  ==========  ============================================
+Offset   Name                   Type  Reset       Content
+=======  =====================  ====  ==========  ============================================
+0x000    ``ID``                 RO    see right   [31:16] 16'h5354, [15:0] WINDOW_TICKS
+0x004    ``WINDOW_BASE``        RW    0           [31:0] price of level 0
+0x008    ``BAND_TICKS``         RW    0           [15:0] band in ticks, 0 disables
+0x00C    ``ELECT_LIMIT``        RW    0           [15:0] elections per cascade, 0 disables
+0x010    ``QUIET_CYCLES``       RW    64          [15:0] quiet time in ``clk`` cycles
+0x014    ``STATUS``             RO    0x30        [0] halted, [1] band halt, [2] count halt,
+                                                  [3] cascade open, [4] buy ladder empty,
+                                                  [5] sell ladder empty
+0x018    ``HALT_CLEAR``         WO    0           [0] write 1 to clear the halt; reads 0
+0x01C    ``FREE_ENTRIES``       RO    1024        [10:0] free order-store entries
+0x020    ``TOMBSTONES``         RO    0           [10:0] cancelled entries not yet freed
+0x024    ``LAST_PRINT``         RO    0           [31:0] price of the last accepted print
+0x028    ``CASCADE_ELECTIONS``  RO    0           [15:0] elections of the open or last cascade
+=======  =====================  ====  ==========  ============================================
+
+``HALT_CLEAR`` reads as 0 without an error. The two halt causes in ``STATUS``
+clear with the halt.
+
+7. Test access
+==============
+
+7.1 TAP instructions
+--------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+4'b0001 and holds ``IDCODE`` after Test-Logic-Reset. Instructions are shifted
+least significant bit first. The instructions are listed in the following
+table. Every code not listed selects ``BYPASS``.
+
+=====  ================  =====  ======================================================
+Code   Instruction       Bits   Data register
+=====  ================  =====  ======================================================
+0x1    ``IDCODE``        32     32'h15E7_0001 (version 1, part 16'h5E70, manufacturer
+                                field 0, bit 0 set), capture only
+0x2    ``SCAN_MODE``     1      test mode; 1 feeds the ``pclk`` tree from ``clk``
+0x3    ``MBIST_RUN``     2      [0] run request, [1] solid background only
+0x4    ``MBIST_STATUS``  26     [0] busy, [1] done, [13:2] pass, [25:14] fail, capture
+                                only
+0xF    ``BYPASS``        1      captures 0
+=====  ================  =====  ======================================================
+
+``SCAN_MODE`` and ``MBIST_RUN`` update on Update-DR and capture their current
+value. ``SCAN_MODE`` must be set before a scan test and held during it.
+
+7.2 MBIST
+---------
+
+MBIST starts on the synchronized rising edge of the ``MBIST_RUN`` request. It
+holds the functional core in reset for the whole run, so every gateway,
+matcher and APB port is not ready, and the engine restarts empty (all entries
+free, both ladders empty, registers at reset values) after done. It runs
+March C- on all twelve macros in parallel, first with a solid background and
+then, unless bit 1 of the request is set, with a checkerboard background. A
+full run takes about 5,200 ``clk`` cycles. The pass and fail bit of each macro
+are valid once done is set. The macro numbering is given in the following
+table.
+
+=======  ===============================================
+Bit      Macro
+=======  ===============================================
+0 to 3   buy level table, banks 0 to 3
+4 to 7   sell level table, banks 0 to 3
+8 to 11  order store, banks 0 to 3
+=======  ===============================================
+
+A new run needs the request to fall and rise again. The request falls with
+``trst_n`` or by writing 0.
+
+7.3 Scan
+--------
+
+Scan is full muxed-D in twelve chains from ``scan_in[i]`` to ``scan_out[i]``,
+shifted on ``clk`` while ``scan_en`` is high and ``SCAN_MODE`` is set.
+``scan_out`` is low in the RTL, before the chains are stitched.
