@@ -62,10 +62,11 @@ Reset       Minimum low time  Effect of this reset alone
                               MBIST finishes, and its status stays readable.
 ==========  ================  ===================================================
 
-A reset acts two ``clk`` (or ``pclk``) edges after its pin falls, because of the
-synchronizer. Transfers accepted on the gateway and matcher ports in those two
-cycles are discarded by the reset, without an acknowledgment or election. From
-the edge at which the reset acts until two edges after the pin rises, every
+A reset acts at the third rising ``clk`` (or ``pclk``) edge after its pin
+falls, because the synchronizer's two stages come first. Transfers accepted on
+the gateway and matcher ports before that edge are discarded by the reset,
+without an acknowledgment or election. From the edge at which the reset acts
+until the synchronizer has passed the pin's rise, every
 ready and valid output of that domain is low, so no port accepts a transfer
 while the logic behind it is in reset. A transfer can be accepted in the first
 cycle in which a ready output is high again.
@@ -347,8 +348,9 @@ the level back to its table, and ``mt_halt`` rises. Elections built before the
 halt are still delivered, so a count halt delivers exactly ``ELECT_LIMIT``
 elections in the cascade. While halted, prints, inserts, cancels and reclaim
 run, and new crossings are only recorded. A write of 1 to ``HALT_CLEAR``
-lowers ``mt_halt`` and closes the cascade. It has no effect while the block is
-not halted. A halted cascade does not close by quiet time, and the first
+lowers ``mt_halt`` and closes the cascade. While the block is not halted, it
+only closes the open cascade, so the next crossing print opens a new one with
+a count of zero. A halted cascade does not close by quiet time, and the first
 cause of a halt is the only one recorded in ``STATUS``. If crossed stops are still pending,
 a new cascade opens at once, with the last print as its reference and a count
 of zero, and the walk resumes.
@@ -400,7 +402,7 @@ TAP MBIST start and traffic                  the core is reset when MBIST starts
 ================
 
 APB accesses are 32-bit and word aligned. Each access crosses into ``clk``
-and takes about ten ``pclk`` cycles (``apb_pready`` low meanwhile). An access
+and takes about five ``pclk`` cycles (``apb_pready`` low meanwhile). An access
 to an unmapped address, a misaligned address, or a write to a read-only
 register completes with ``apb_pslverr`` high, read data zero, and no effect.
 Reserved bits read 0 and ignore writes. While the core is in reset or MBIST
@@ -451,7 +453,8 @@ Code   Instruction       Bits   Data register
 =====  ================  =====  ======================================================
 
 ``SCAN_MODE`` and ``MBIST_RUN`` update on Update-DR and capture their current
-value. ``SCAN_MODE`` must be set before a scan test and held during it.
+value. Only ``trst_n`` clears them. Test-Logic-Reset reached through
+``tap_tms`` resets the instruction register alone. ``SCAN_MODE`` must be set before a scan test and held during it.
 
 7.2 MBIST
 ---------

@@ -414,6 +414,8 @@ class Engine:
 
     def halt_clear(self):
         if not self.halted:
+            # the clear closes an open cascade even when nothing is halted
+            self.cascade_open = False
             return []
         self.halted = False
         self.halt_causes = 0
