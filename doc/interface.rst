@@ -17,7 +17,8 @@ test is reached through an IEEE 1149.1 TAP and twelve scan chains.
 
 Everything in this document is seen at the ports. A verification engineer
 should be able to build a scoreboard from it without reading the RTL. The
-parameter ``WINDOW_TICKS`` (W below) is 1,024 in the delivered design.
+parameter ``WINDOW_TICKS`` (W below) is 768 in the delivered design, which
+has ten macros. The order store has 1,024 entries at every window size.
 
 2. Clocks and resets
 ====================
@@ -447,7 +448,7 @@ Code   Instruction       Bits   Data register
                                 field 0, bit 0 set), capture only
 0x2    ``SCAN_MODE``     1      test mode; 1 feeds the ``pclk`` tree from ``clk``
 0x3    ``MBIST_RUN``     2      [0] run request, [1] solid background only
-0x4    ``MBIST_STATUS``  26     [0] busy, [1] done, [13:2] pass, [25:14] fail, capture
+0x4    ``MBIST_STATUS``  22     [0] busy, [1] done, [11:2] pass, [21:12] fail, capture
                                 only
 0xF    ``BYPASS``        1      captures 0
 =====  ================  =====  ======================================================
@@ -463,7 +464,7 @@ MBIST starts on the synchronized rising edge of the ``MBIST_RUN`` request. It
 holds the functional core in reset for the whole run, so every gateway,
 matcher and APB port is not ready, and the engine restarts empty (all entries
 free, both ladders empty, registers at reset values) after done. It runs
-March C- on all twelve macros in parallel, first with a solid background and
+March C- on all ten macros in parallel, first with a solid background and
 then, unless bit 1 of the request is set, with a checkerboard background. A
 full run takes about 5,200 ``clk`` cycles. The pass and fail bit of each macro
 are valid once done is set. The macro numbering is given in the following
@@ -472,9 +473,9 @@ table.
 =======  ===============================================
 Bit      Macro
 =======  ===============================================
-0 to 3   buy level table, banks 0 to 3
-4 to 7   sell level table, banks 0 to 3
-8 to 11  order store, banks 0 to 3
+0 to 2   buy level table, banks 0 to 2
+3 to 5   sell level table, banks 0 to 2
+6 to 9   order store, banks 0 to 3
 =======  ===============================================
 
 A new run needs the request to fall and rise again. The request falls with

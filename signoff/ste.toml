@@ -41,3 +41,12 @@ sdc  = ["constraints/ste_capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/ste_mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low until then"
