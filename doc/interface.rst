@@ -47,21 +47,21 @@ asynchronously, as IEEE 1149.1 requires. The minimum lengths below cover the
 synchronizer and one cycle of synchronous reset, and include a one-cycle
 margin.
 
-==========  ================  ===================================================
-Reset       Minimum low time  Effect of this reset alone
-==========  ================  ===================================================
-``rst_n``   4 ``clk`` cycles  Empties both ladders and the order store, frees
-                              every entry, clears the watermarks, the cascade,
-                              the halt, every register to its reset value, the
-                              tag and election sequence counters, and aborts a
-                              running MBIST without a restart.
-``presetn`` 4 ``pclk`` cycles Resets the APB bridge. A transfer in progress is
-                              abandoned, and the core registers keep their
-                              contents.
-``trst_n``  1 ``tck`` cycle   Resets the TAP to Test-Logic-Reset, clears
-                              SCAN_MODE and the MBIST run request. A running
-                              MBIST finishes, and its status stays readable.
-==========  ================  ===================================================
+===========  ==================  ===================================================
+Reset        Minimum low time    Effect of this reset alone
+===========  ==================  ===================================================
+``rst_n``    4 ``clk`` cycles    Empties both ladders and the order store, frees
+                                 every entry, clears the watermarks, the cascade,
+                                 the halt, every register to its reset value, the
+                                 tag and election sequence counters, and aborts a
+                                 running MBIST without a restart.
+``presetn``  4 ``pclk`` cycles   Resets the APB bridge. A transfer in progress is
+                                 abandoned, and the core registers keep their
+                                 contents.
+``trst_n``   1 ``tck`` cycle     Resets the TAP to Test-Logic-Reset, clears
+                                 SCAN_MODE and the MBIST run request. A running
+                                 MBIST finishes, and its status stays readable.
+===========  ==================  ===================================================
 
 A reset acts at the third rising ``clk`` (or ``pclk``) edge after its pin
 falls, because the synchronizer's two stages come first. Transfers accepted on
@@ -169,21 +169,20 @@ exact difference ``p - WINDOW_BASE`` (33 bits, signed, with no wrap). A level be
 The order message on ``gw_order_data`` carries an insert or a cancel, as given
 in the following table. Fields that an opcode does not use are ignored.
 
-=========  ==================  ===========================================
-Bits       Insert              Cancel
-=========  ==================  ===========================================
-127:124    opcode 4'h1         opcode 4'h2
-123        side (0 buy, 1 sell)  ignored
-122        kind (0 market, 1 limit)  ignored
-121:116    ignored             ignored
-115:96     quantity            ignored
-95:64      stop price          ignored
-63:48      limit offset        tag of the order to cancel
-           (signed, ticks)
-47:42      ignored             ignored
-41:32      ignored             handle of the order to cancel
-31:0       client reference    client reference
-=========  ==================  ===========================================
+=========  ==========================  ===========================================
+Bits       Insert                      Cancel
+=========  ==========================  ===========================================
+127:124    opcode 4'h1                 opcode 4'h2
+123        side (0 buy, 1 sell)        ignored
+122        kind (0 market, 1 limit)    ignored
+121:116    ignored                     ignored
+115:96     quantity                    ignored
+95:64      stop price                  ignored
+63:48      limit offset (signed)       tag of the order to cancel
+47:42      ignored                     ignored
+41:32      ignored                     handle of the order to cancel
+31:0       client reference            client reference
+=========  ==========================  ===========================================
 
 4.2 Acknowledgment
 ------------------

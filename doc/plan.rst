@@ -58,11 +58,9 @@ TAP                 ``ste_tap``              IEEE 1149.1 controller and data reg
 MBIST               ``ste_mbist``            March C- controller on all macros
 Collar              ``ste_mbist_collar``     registers MBIST commands and compares read data
                                              beside each macro
-Wrappers            ``ste_sram_256x32``,     the only modules that instantiate kit cells or
-                    ``ste_sram_256x64``,     macros
-                    ``ste_clock_gate``,
-                    ``ste_clock_mux``,
-                    ``ste_sync``, ``ste_skid``
+Wrappers            ``ste_sram_256x32``      the only modules that instantiate kit cells or
+                    and the other wrappers   macros (``ste_sram_256x64``, ``ste_clock_gate``,
+                                             ``ste_clock_mux``, ``ste_sync``, ``ste_skid``)
 ==================  =======================  ==================================================
 
 3. Memories
@@ -265,19 +263,19 @@ margin.
 
 The crossings are listed in the following table.
 
-==========================  ========  ======  ===================================================
-Crossing                    From      To      Scheme
-==========================  ========  ======  ===================================================
-Register access             ``pclk``  ``clk``  four-phase request and acknowledge through
-                                               synchronizers, address and data held (qualified)
-Read data, access error     ``clk``   ``pclk`` held until the acknowledge is seen (qualified)
-Test mode select            ``tck``   all      static during test, set through the TAP first
-MBIST start                 ``tck``   ``clk``  level request cleared by ``trst_n``, started on
-                                               its synchronized rising edge
-MBIST done and status       ``clk``   ``tck``  done through a synchronizer, status held
-                                               (qualified)
-Resets                      pins      each     reset synchronizer
-==========================  ========  ======  ===================================================
+==========================  ========  ========  ===================================================
+Crossing                    From      To        Scheme
+==========================  ========  ========  ===================================================
+Register access             ``pclk``  ``clk``   four-phase request and acknowledge through
+                                                synchronizers, address and data held (qualified)
+Read data, access error     ``clk``   ``pclk``  held until the acknowledge is seen (qualified)
+Test mode select            ``tck``   all       static during test, set through the TAP first
+MBIST start                 ``tck``   ``clk``   level request cleared by ``trst_n``, started on
+                                                its synchronized rising edge
+MBIST done and status       ``clk``   ``tck``   done through a synchronizer, status held
+                                                (qualified)
+Resets                      pins      each      reset synchronizer
+==========================  ========  ========  ===================================================
 
 The history flop of the MBIST start loads the synchronized request during
 ``rst_n``, so a reset of either side alone never starts MBIST (R7).

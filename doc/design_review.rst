@@ -1,0 +1,135 @@
+.. ==========================================================================
+.. design_review.rst : plan review findings and their cover
+.. ==========================================================================
+
+=========================
+Goosefish-STE plan review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by readers who had no part in
+it, each working concrete cases through it. Each finding has its failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. Bench runs are named by their plusargs, and a directed case inside a run by
+its task name in tb/ste_tb.sv. Every bench run named below passes on the RTL
+of the commit that the README names.
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R1
+     - high
+     - An insert checked before it commits is crossed by a print in between and is never elected. The sweep reads a level word before the insert writes it and leaks the new entry.
+     - Crossing checked in the commit cycle, with the level word and occupancy bit written there. The walk is busy from the first level-table read of a crossed level, no sequence starts while a level is pending, and the walk wins ties.
+     - ``test=directed``, case ``case_r1`` (inserts committing in each cycle within ten cycles of a crossing print, same level and bank, both sides)
+   * - R2
+     - high
+     - One-lot stops at rising prices each open a new cascade, so neither the band nor the count halt fires.
+     - A cascade stays open until a quiet time with no crossing and no accepted election.
+     - ``test=random +seed=3`` (matcher model returning elections as prints, two band and four count halts with their clears), ``test=workload``
+   * - R3
+     - high
+     - 1,024 insert-and-cancel pairs at an uncrossed level fill the order store.
+     - Cancelled entries are counted and freed by an idle-time reclaim pass. A full store has its own status.
+     - ``test=directed``, case ``case_r3_r4`` (over 1,024 cancel-and-replace pairs, then accepted inserts and a crossing that elects only live stops)
+   * - R4
+     - high
+     - A cancel waiting while its order is elected matches the next order in the same entry.
+     - Tag assigned from a running insert count and returned in the acknowledgment, rotating free map.
+     - ``test=directed``, case ``case_r3_r4`` (cancel after the election and reuse of its entry gives ``NOT_FOUND`` and leaves the new order intact)
+   * - R5
+     - high
+     - Throughput figures are undefined under tombstones and read from one run only.
+     - Figures defined on order-store reads and admitted events, goals on the worst over all runs, and the MBIST run fails beyond 20,000 cycles.
+     - every run prints its figures, ``test=mbist`` fails on a missed bound. The run on the routed netlist comes with the first full sign-off.
+   * - R6
+     - high
+     - The buy watermark stays at an old high, so a stop above a falling market is rejected as crossed.
+     - Watermark and cursor are set to the last print when no crossed level of the side is pending.
+     - ``test=directed``, case ``case_r6`` (rise, fall, and an insert between the last print and the old high)
+   * - R7
+     - high
+     - A reset of one domain alone toggles the MBIST start and runs MBIST in mission mode.
+     - Level request cleared by ``trst_n``, started on its synchronized rising edge, history flop loaded during ``rst_n``.
+     - ``test=resets`` (``trst_n`` alone and ``rst_n`` alone after an MBIST run, and both around the start crossing)
+   * - R8
+     - high
+     - MBIST started in mid-traffic corrupts the ladders while the ports stay ready.
+     - The core is held in reset with every port not ready, and restarts empty after done.
+     - ``test=directed``, case ``case_r8``, and ``test=mbist``
+   * - R9
+     - high
+     - A print beyond the window elects an edge stop that the price never reached, and a base write re-prices resting stops.
+     - Levels with sentinels, a base write refused unless both ladders are empty, and exact 33-bit price differences.
+     - ``test=directed``, cases ``case_r9`` and ``case_wide``
+   * - R10
+     - high
+     - APB flip-flops cannot shift on the core clock pin.
+     - The ``pclk`` tree is fed from ``clk`` through ``ste_clock_mux`` in test mode.
+     - the scan shift simulation of the scanned netlist, which comes with scan stitching (not yet run)
+   * - R11
+     - medium
+     - Port budgets are missing in some modes, and some ports have no driver or load.
+     - Every port entry lists all four modes, one driver for every input, loads on every output.
+     - ``signoff run --early`` in CI on all four modes. Sign-off timing in every mode comes with the first full sign-off (not yet run).
+   * - R12
+     - medium
+     - The locked 100,000 cells let the size check pass at three times the estimate.
+     - None. The ceiling is twice the estimate because synthesis settings move the count by half. The sizing rule and the 52% outline hold the size.
+     - cell count of each synthesis in the table of runs
+
+2. Second review
+================
+
+A second reading of the plan found six more cases, listed in the following
+table. Each held for the plan as written, and each fix is in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - S1
+     - high
+     - Reclaim frees a head entry before the level word is written back, and an insert to another level takes it, so a walk follows the wrong list.
+     - Each reclaim step writes the level word in the same atomic sequence before it frees the entry, and restarts the level after any other sequence.
+     - ``test=review``, case ``review_reclaim``
+   * - S2
+     - high
+     - Stops still crossed after a cleared halt are elected outside any cascade, with no count or band.
+     - Clearing the halt with crossed stops pending opens a new cascade with the last print as reference.
+     - ``test=review``, case ``review_halt_resume``
+   * - S3
+     - high
+     - Matcher back-pressure longer than the quiet time closes a running cascade, so the count limit fails.
+     - The quiet timer is held while any crossed level is pending or walked or an election waits.
+     - ``test=review``, case ``review_backpressure``
+   * - S4
+     - high
+     - A cancel cannot find the level whose tombstone bit it must set.
+     - A tombstone count replaces the per-level bitmaps, and reclaim visits the occupied levels in rotation.
+     - ``test=review``, case ``review_cancel_levels``
+   * - S5
+     - high
+     - After the window moves, the watermarks hold the old window's levels and misjudge inserts.
+     - The last print's full price is kept and both watermarks are recomputed on a base write.
+     - ``test=review``, case ``review_window_move``
+   * - S6
+     - high
+     - Cancelled orders fill the store during a halt, when reclaim cannot run, and back-to-back sequences starve reclaim outside one.
+     - An insert with no free entry waits for reclaim while cancelled entries remain, and reclaim runs while halted.
+     - ``test=review``, case ``review_tombstone_fill`` (during a halt), and ``test=directed``, case ``case_r3_r4`` (outside one)

@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk : ORFS settings for the ste block
+# ============================================================================
+
+STE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export STE_FLOW := $(STE_ROOT)/flow
+
+export DESIGN_NAME     = ste
+export DESIGN_NICKNAME = ste
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(STE_ROOT)/build/flow
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The wrappers instantiate RVT kit cells (clock mux, clock gate), so RVT is
+# loaded but never chosen by synthesis or repair.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
+MACRO_NAMES = fakeram7_256x32 fakeram_256x64
+MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The fakerams ship one typical view, so it stands in at both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file, so the list is pinned
+# with override. DFFHQx4 has no scan twin, which leaves DFFHQN (and SDFH).
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_ASAP7* DFFLQx4_ASAP7* *_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+STE_RTL                      ?= $(STE_ROOT)/rtl
+export VERILOG_FILES          = $(sort $(wildcard $(STE_RTL)/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(STE_FLOW)/ste_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1205
+export ABC_AREA               = 1
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# SLVT is kept out of mapping, so it only enters where repair swaps it in
+# on a failing path (at most 25% of cells).
+do-yosys do-yosys-canonicalize: override DONT_USE_CELLS += *_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# flow/floorplan.py writes the outline, macro slots and pins after synthesis.
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/ste_floorplan.mk
+
+export FOOTPRINT_TCL       = $(FLOORPLAN_DIR)/ste_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/ste_macros.tcl
+export POST_FLOORPLAN_TCL  = $(STE_FLOW)/scan_replace.tcl
+export PDN_TCL             = $(STE_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(STE_FLOW)/check_grid.tcl
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.62
+export HOLD_SLACK_MARGIN    = 10
+export SETUP_SLACK_MARGIN   = 0
+export POST_GLOBAL_PLACE_TCL = $(STE_FLOW)/check_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(STE_FLOW)/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(STE_FLOW)/layer_rc.tcl

@@ -1,0 +1,58 @@
+# ============================================================================
+# flow.mk : ORFS stages of ste through placement
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+
+# CPU list of every flow step, and one thread for each CPU in it
+FLOW_CPUS    ?= 0-3
+FLOW_THREADS := $(shell taskset -c $(FLOW_CPUS) nproc 2>/dev/null)
+ifeq ($(FLOW_THREADS),)
+  $(error FLOW_CPUS=$(FLOW_CPUS) is no CPU list that taskset accepts)
+endif
+
+ORFS         = TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_THREADS) $(ORFS_ARGS)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ste/base
+FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/ste/base
+FLOW_SDCS    = flow/ste_flow.sdc constraints/ste_func.sdc constraints/ste_shift.sdc \
+               constraints/ste_capture.sdc constraints/ste_mbist.sdc
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+# The outline is sized from the synthesis report, so it follows synthesis.
+flow-floorplan: flow-synth
+	taskset -c $(FLOW_CPUS) python3 flow/floorplan.py --work $(FLOW_WORK)
+	$(ORFS) floorplan
+
+flow-global-place: flow-floorplan
+	$(ORFS) 3_3_place_gp
+
+flow-place: flow-floorplan
+	$(ORFS) place
+
+# CHECK_STAGE is 3_3_place_gp in CI, 3_place after detailed placement. The
+# checks run side by side on the flow's CPUs, each with its output kept whole.
+CHECK_STAGE ?= 3_3_place_gp
+CHECK_DB     = $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+CHECK_SDC    = $(addprefix check-sdc/,$(FLOW_SDCS))
+
+.PHONY: $(CHECK_SDC) check-floorplan
+
+flow-check:
+	$(ORFS) vars
+	$(MAKE) --no-print-directory -k -j $(FLOW_THREADS) --output-sync=target $(CHECK_SDC) check-floorplan
+
+$(CHECK_SDC): check-sdc/%:
+	. $(FLOW_OBJECTS)/vars.sh && STE_SDC=$* STE_DB=$(CHECK_DB) \
+	  taskset -c $(FLOW_CPUS) openroad -no_splash -threads 1 -exit flow/check_sdc.tcl
+
+check-floorplan:
+	taskset -c $(FLOW_CPUS) python3 flow/check_floorplan.py --db $(CHECK_DB) --work $(FLOW_WORK)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
