@@ -359,7 +359,7 @@ of zero, and the walk resumes.
 ---------------
 
 A write to ``WINDOW_BASE`` is accepted only when both occupancy bitmaps are
-empty. Otherwise it is refused with ``apb_pslverr`` and has no effect. A level
+empty and no insert is in progress. Otherwise it is refused with ``apb_pslverr`` and has no effect. A level
 that holds only cancelled entries counts as occupied until reclaim frees it.
 
 5.7 Reclaim

@@ -18,10 +18,12 @@ gds   = "build/flow/results/asap7/ste/base/6_final.gds"
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32_model.v"]
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64_model.v"]
 
 # ----------------------------------------------------------------------------
 # Modes

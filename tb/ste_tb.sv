@@ -116,12 +116,15 @@ module ste_tb;
     end
   end
 
+  // pclk_hold stops pclk high, for the SCAN_MODE clock check
+  bit pclk_hold = 1'b0;
+
   initial begin
     #3.737;
     forever begin
       pclk = 1'b1;
       #5.0;
-      pclk = 1'b0;
+      pclk = pclk_hold;
       #5.0;
     end
   end
@@ -2236,6 +2239,28 @@ module ste_tb;
     reg_expect(R_WINDOW_BASE, 32'd6000);
   endtask
 
+  // With SCAN_MODE set, an ID read must complete on clk while pclk is held high.
+  task automatic apb_read_on_clk();
+    int t0;
+    pclk_hold = 1'b1;
+    wait_cycles(4);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = R_ID;
+    @(negedge clk);
+    apb_penable = 1'b1;
+    t0 = cyc;
+    while (!apb_pready && cyc - t0 < 200) @(negedge clk);
+    if (!apb_pready) fail("SCAN_MODE set: APB read not completed on clk with pclk stopped");
+    else if (apb_prdata != ID_VALUE || apb_pslverr)
+      fail($sformatf("SCAN_MODE set: ID read on clk returned %h, pslverr %b", apb_prdata, apb_pslverr));
+    @(negedge clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    wait_cycles(8);
+  endtask
+
   task automatic test_registers();
     logic [3:0] ir;
     logic [63:0] d;
@@ -2252,8 +2277,10 @@ module ste_tb;
     tap_ir(I_SCAN_MODE, ir);
     tap_dr(1, 64'h1, 1'b0, d);
     if (d[0] != 1'b0) fail("SCAN_MODE captured 1 after reset");
+    apb_read_on_clk();
     tap_dr(1, 64'h0, 1'b0, d);
     if (d[0] != 1'b1) fail("SCAN_MODE did not capture the 1 written");
+    pclk_hold = 1'b0;
     tap_dr(1, 64'h0, 1'b0, d);
     if (d[0] != 1'b0) fail("SCAN_MODE did not capture the 0 written");
     fork
@@ -2416,6 +2443,25 @@ module ste_tb;
       check_empty_engine();
       check_idcode();
     join
+  endtask
+
+  // The run names the faulty macros twice: +macro_fault for the SRAM models and
+  // +faulty as the expected fail bits.
+  task automatic test_mbist_fault();
+    int cycles;
+    logic [STATUS_BITS-1:0] st;
+    logic [MACROS-1:0] faulty;
+    cycle_limit = 20000;
+    init_bench();
+    faulty = '0;
+    if (!$value$plusargs("faulty=%h", faulty) || faulty == 0) fail("MBIST fault run without +faulty");
+    mbist_write(2'b11);
+    mbist_wait_done(cycles, st);
+    if (st[MACROS+1:2] != ~faulty || st[STATUS_BITS-1:MACROS+2] != faulty)
+      fail($sformatf("MBIST with faults in %b: pass %b, fail %b", faulty, st[MACROS+1:2], st[STATUS_BITS-1:MACROS+2]));
+    $display("MBIST with faults in %b: %0d clk cycles, status %h", faulty, cycles, st);
+    mbist_write(2'b00);
+    check_idcode();
   endtask
 
   // ==========================================================================
@@ -3183,7 +3229,7 @@ module ste_tb;
 
   // moving the window keeps the last print's full price
   task automatic review_window_move();
-    int c[6];
+    int c[8];
     empty_ladders();
     set_config(1000, 0, 0, 200);
     print_at(2100);
@@ -3194,10 +3240,14 @@ module ste_tb;
     c[1] = insert_stop(1, 0, 2, 2300, 0);
     c[2] = insert_stop(1, 1, 3, 2000, 5);
     c[3] = insert_stop(0, 1, 4, 2050, -5);
+    c[4] = insert_stop(0, 0, 7, 2100, 0);
+    c[5] = insert_stop(1, 0, 8, 2097, 0);
     expect_ack(c[0], INSERTED);
     expect_ack(c[1], REJECT_CROSSED);
     expect_ack(c[2], INSERTED);
     expect_ack(c[3], REJECT_CROSSED);
+    expect_ack(c[4], REJECT_CROSSED);
+    expect_ack(c[5], INSERTED);
     reg_expect(R_LAST_PRINT, 2100);
     print_at(2150);
     quiesce(1'b1);
@@ -3206,19 +3256,50 @@ module ste_tb;
     quiesce(1'b1);
     print_at(1990);
     quiesce(1'b1);
-    if (!elect_t_of.exists(c[0]) || !elect_t_of.exists(c[2])) fail("window move: stops not elected");
+    if (!elect_t_of.exists(c[0]) || !elect_t_of.exists(c[2]) || !elect_t_of.exists(c[5]))
+      fail("window move: stops not elected");
 
     // and the same from below the window
     print_at(500);
     wait_cycles(100);
     reg_write(R_WINDOW_BASE, 200);
-    c[4] = insert_stop(0, 0, 5, 600, 0);
-    c[5] = insert_stop(1, 0, 6, 600, 0);
-    expect_ack(c[4], INSERTED);
-    expect_ack(c[5], REJECT_CROSSED);
+    c[6] = insert_stop(0, 0, 5, 600, 0);
+    c[7] = insert_stop(1, 0, 6, 600, 0);
+    expect_ack(c[6], INSERTED);
+    expect_ack(c[7], REJECT_CROSSED);
     print_at(600);
     quiesce(1'b1);
-    if (!elect_t_of.exists(c[4])) fail("window move: buy stop above the market not elected");
+    if (!elect_t_of.exists(c[6])) fail("window move: buy stop above the market not elected");
+    check_quiet_registers();
+  endtask
+
+  // WINDOW_BASE writes meet a stream of inserts, and each insert is checked against one
+  // base. The stops are crossed under every base used, so all of them must be
+  // REJECT_CROSSED. The core refuses a write while an insert is in flight, so refusals
+  // are allowed until the stream ends.
+  task automatic review_base_race();
+    int c[48];
+    logic [31:0] rd;
+    logic [31:0] base;
+    bit err;
+    bit done;
+    empty_ladders();
+    set_config(1000, 0, 0, 200);
+    print_at(1500);
+    wait_cycles(100);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 48; i++) c[i] = insert_stop(round, 0, 1 + i, round ? 1600 + i : 1400 - i, 0);
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        base = 1100 - 10 * (attempt & 7);
+        apb_do(1'b1, R_WINDOW_BASE, base, rd, err, done);
+        if (done && !err) reg_base = base;
+        if (ack_status_of.exists(c[47])) break;
+        @(negedge clk);
+      end
+      for (int i = 0; i < 48; i++) expect_ack(c[i], REJECT_CROSSED);
+      reg_write(R_WINDOW_BASE, 1000);
+      reg_expect(R_WINDOW_BASE, 1000);
+    end
     check_quiet_registers();
   endtask
 
@@ -3272,6 +3353,7 @@ module ste_tb;
         review_backpressure();
         review_cancel_levels();
         review_window_move();
+        review_base_race();
         review_tombstone_fill();
         review_reclaim();
       end
@@ -3621,7 +3703,7 @@ module ste_tb;
     rng = rng ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(rnd());
     next_cref = seed * 1000000;
-    if (!(test_name inside {"workload", "mbist", "random", "directed", "review", "resets", "registers"})) begin
+    if (!(test_name inside {"workload", "mbist", "mbist_fault", "random", "directed", "review", "resets", "registers"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
@@ -3640,6 +3722,14 @@ module ste_tb;
     #1;
     if (test_name == "mbist") begin
       test_mbist();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "mbist_fault") begin
+      test_mbist_fault();
       finish_bench();
     end
   end
