@@ -4,7 +4,8 @@
 
 # Run in the ORFS environment (vars.sh) with STE_SDC naming the file and
 # STE_DB the database. Fails on a name that matches nothing, on any other
-# warning or error while reading, and on an unconstrained endpoint.
+# warning or error while reading, on an unconstrained endpoint and on an input
+# that reaches an endpoint with neither an input delay nor a set_max_delay.
 
 source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl

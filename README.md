@@ -50,7 +50,7 @@ R02).
   (doc/design_review.rst).
 - Python transaction model with its own tests (model/).
 - Full RTL at the chosen size, every unit and macro (rtl/).
-- Self-checking testbench of ten runs that pass on the RTL, with the four
+- Self-checking testbench of eleven runs that pass on the RTL, with the four
   figures within their goals (tb/ste_tb.sv).
 - Mutation testing in CI, above its bars.
 - Constraints of the four modes (constraints/), passing `signoff run --early`.
