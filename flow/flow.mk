@@ -2,7 +2,7 @@
 # flow.mk : ORFS stages of ste through placement
 # ============================================================================
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 
 # CPU list of every flow step, and one thread for each CPU in it
