@@ -77,8 +77,19 @@ export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY        = 0.62
 export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
-export POST_GLOBAL_PLACE_TCL = $(STE_FLOW)/check_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(STE_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(STE_FLOW)/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Timing repair runs in POST_CTS_TCL, once the SDC has been read against the
+# built tree. The flow clears SDC_FILE by then, so it is passed on by name.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(STE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(STE_FLOW)/cts_post.tcl
+export STE_FLOW_SDC           = $(STE_FLOW)/ste_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -19,7 +19,7 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/ste/base
 FLOW_SDCS    = flow/ste_flow.sdc constraints/ste_func.sdc constraints/ste_shift.sdc \
                constraints/ste_capture.sdc constraints/ste_mbist.sdc
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check flow-clean
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final flow-check flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -34,6 +34,15 @@ flow-global-place: flow-floorplan
 
 flow-place: flow-floorplan
 	$(ORFS) place
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+flow-final: flow-route
+	$(ORFS) finish
 
 # CHECK_STAGE is 3_3_place_gp in CI, 3_place after detailed placement. The
 # checks run side by side on the flow's CPUs, each with its output kept whole.

@@ -2,17 +2,21 @@
 # ste.toml : sign-off configuration of the flat ste level
 # ============================================================================
 
-include = "signoff/ste.limits.toml"
+include = ["signoff/ste.limits.toml", "signoff/ste.bumps.toml"]
 design  = "design.json"
 patience = 3
+
+# The flow's work folder; another variant is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
 
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/asap7/ste/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ste/base/6_final.odb"
-gds   = "build/flow/results/asap7/ste/base/6_final.gds"
+synth = "$flow/results/asap7/ste/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/ste/base/6_final.odb"
+gds   = "$flow/results/asap7/ste/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -51,4 +55,60 @@ sdc  = ["constraints/ste_mbist.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; scan_out is tied low until then"
+reason = "scan chains are stitched after global placement; scan_out is tied low until then"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches hold scan data for half a cycle where a chain passes between clock branches"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.acknowledge", "u_apb.core_held", "u_tap.mbist_request", "u_mbist.done", "u_mbist.busy"]
+reason = "register access request and acknowledge, the core-held flag, the MBIST request and the MBIST done and busy status each enter a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_data"]
+reason = "address, direction and write data are held from the request until its acknowledge, and the core loads them when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.read_hold", "u_apb.error_hold"]
+reason = "read data and error are held until the synchronized acknowledge loads them into prdata and pslverr"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.pass", "u_mbist.fail"]
+reason = "the pass and fail bits are final before done rises, and the TAP loads them when the synchronized done arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.mbist_solid_only"]
+reason = "the background select is written before the MBIST request and held while the run lasts"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func", "mbist"]
+reason = "each reset pin enters a two-stage synchronizer whose output is the synchronous reset of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift", "capture"]
+reason = "in test modes the reset synchronizers are scan cells loaded through their chains, and the tester holds both reset pins inactive"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously, and IEEE 1149.1 holds TMS high while it rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
