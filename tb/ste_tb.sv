@@ -305,6 +305,7 @@ module ste_tb;
 
   // register model
   longint reg_base = 0;
+  longint base_other = -1;
   int reg_band = 0;
   int reg_limit = 0;
   int reg_quiet = 0;
@@ -529,6 +530,7 @@ module ste_tb;
     elect_count = 0;
     clear_tombstones();
     reg_base = 0;
+    base_other = -1;
     reg_band = 0;
     reg_limit = 0;
     reg_quiet = 64;
@@ -851,6 +853,12 @@ module ste_tb;
         if (cross_may) allowed[REJECT_CROSSED] = 1'b1;
         if (!cross_must) allowed[INSERTED] = 1'b1;
       end
+    end
+
+    // a WINDOW_BASE write in flight, which the insert may have met instead
+    if (o_qty[oi] != 0 && base_other >= 0) begin
+      if (o_price[oi] < base_other || o_price[oi] >= base_other + WINDOW) allowed[REJECT_WINDOW] = 1'b1;
+      else if (cross_may && !full_must) allowed[REJECT_CROSSED] = 1'b1;
     end
     if (status > 7 || !allowed[status]) begin
       fail($sformatf("insert %s: status %0d, allowed mask %b (live %0d, resting %0d, base %0d, last-print key bound %0d, high-water key bound %0d)",
@@ -1465,10 +1473,12 @@ module ste_tb;
   // TAP master
   // ==========================================================================
 
-  // one process drives the TAP; operations: 0 idle, 1 reset by TMS, 2 IR scan, 3 DR scan, 4 MBIST status poll
+  // one process drives the TAP; operations: 0 idle, 1 reset by TMS, 2 IR scan, 3 DR scan, 4 MBIST status poll,
+  // 5 free steps with their own TMS bits
   int          tapq_op[$];
   int          tapq_n[$];
   logic [63:0] tapq_data[$];
+  logic [63:0] tapq_tms[$];
   bit          tapq_flag[$];
   int          tap_issued = 0;
   int          tap_finished = 0;
@@ -1487,16 +1497,24 @@ module ste_tb;
     bit d;
     int n;
     logic [63:0] din;
+    logic [63:0] tms;
     logic [63:0] dout;
     bit flag;
     forever begin
       while (tapq_op.size() == 0) @(posedge tck);
       n = tapq_n[0];
       din = tapq_data[0];
+      tms = tapq_tms[0];
       flag = tapq_flag[0];
       dout = '0;
       case (tapq_op[0])
         0: tap_step(1'b0, 1'b0, d);
+        5: begin
+          for (int i = 0; i < n; i++) begin
+            tap_step(tms[i], din[i], d);
+            dout[i] = d;
+          end
+        end
         1: begin
           for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, d);
           tap_step(1'b0, 1'b0, d);
@@ -1558,6 +1576,7 @@ module ste_tb;
       void'(tapq_op.pop_front());
       void'(tapq_n.pop_front());
       void'(tapq_data.pop_front());
+      void'(tapq_tms.pop_front());
       void'(tapq_flag.pop_front());
       tap_finished++;
     end
@@ -1570,6 +1589,17 @@ module ste_tb;
 
   always @(negedge trst_n) ir_known = 1'b0;
 
+  // steps of a free operation, from Run-Test/Idle back to it
+  logic [63:0] tap_free_tms = '0;
+  logic [63:0] tap_free_tdi = '0;
+  int          tap_free_n   = 0;
+
+  function automatic void free_step(bit tms, bit tdi);
+    tap_free_tms[tap_free_n] = tms;
+    tap_free_tdi[tap_free_n] = tdi;
+    tap_free_n++;
+  endfunction
+
   task automatic tap_op(input int op, input int n, input logic [63:0] din, input bit flag_in,
                         output logic [63:0] dout, output bit flag_out);
     int ticket;
@@ -1578,10 +1608,20 @@ module ste_tb;
     tapq_op.push_back(op);
     tapq_n.push_back(n);
     tapq_data.push_back(din);
+    tapq_tms.push_back(tap_free_tms);
     tapq_flag.push_back(flag_in);
     while (tap_finished <= ticket) @(posedge tck);
     dout = tap_res[ticket];
     flag_out = tap_res_flag[ticket];
+  endtask
+
+  task automatic tap_free(output logic [63:0] dout);
+    bit f;
+    tap_op(5, tap_free_n, tap_free_tdi, 1'b0, dout, f);
+    tap_free_tms = '0;
+    tap_free_tdi = '0;
+    tap_free_n = 0;
+    ir_known = 1'b0;
   endtask
 
   task automatic tap_idle();
@@ -2138,6 +2178,86 @@ module ste_tb;
     tap_idle();
     tap_dr(32, 64'h0, 1'b0, d);
     if (d[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE after trst_n %h", d[31:0]));
+    registers_tap_states();
+  endtask
+
+  // The pause states, and captures that go straight to Exit1, on both the IR and DR paths.
+  // An update with nothing shifted loads the captured value.
+  task automatic registers_tap_states();
+    logic [3:0] ir;
+    logic [63:0] d;
+    logic [31:0] id;
+    logic [7:0] ir_bits;
+    logic [7:0] ir_out;
+
+    // Eight bits through the IR, paused after two. The capture comes out first, then the
+    // pattern 1011, and IDCODE is left in the register.
+    tap_ir(I_BYPASS, ir);
+    ir_bits = {I_IDCODE, 4'b1011};
+    free_step(1'b1, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b0, ir_bits[0]);
+    free_step(1'b1, ir_bits[1]);
+    free_step(1'b0, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    for (int i = 2; i < 8; i++) free_step(i == 7, ir_bits[i]);
+    free_step(1'b0, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    tap_free(d);
+    ir_out = {d[15:10], d[5:4]};
+    if (ir_out != {4'b1011, 4'b0001}) fail($sformatf("paused IR scan shifted out %b, expected 1011 then 0001", ir_out));
+    tap_dr(32, 64'h0, 1'b0, d);
+    if (d[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE loaded by a paused IR scan: DR read %h", d[31:0]));
+
+    // IDCODE shifted out in two parts around Pause-DR
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b0, 1'b0);
+    for (int i = 0; i < 13; i++) free_step(i == 12, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    for (int i = 0; i < 19; i++) free_step(i == 18, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    tap_free(d);
+    id = {d[39:21], d[15:3]};
+    if (id != IDCODE_VALUE) fail($sformatf("IDCODE read across Pause-DR %h, expected %h", id, IDCODE_VALUE));
+
+    // Capture-IR to Exit1-IR and Update-IR selects the captured 0001, which is IDCODE
+    tap_ir(I_BYPASS, ir);
+    free_step(1'b1, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    tap_free(d);
+    tap_dr(32, 64'h0, 1'b0, d);
+    if (d[31:0] != IDCODE_VALUE) fail($sformatf("IR updated with nothing shifted: DR read %h, expected IDCODE", d[31:0]));
+
+    // MBIST_RUN through Capture-DR, Exit1-DR, Pause-DR, Exit2-DR and Update-DR keeps its value
+    mbist_write(2'b10);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b1, 1'b0);
+    free_step(1'b0, 1'b0);
+    tap_free(d);
+    tap_ir(I_MBIST_RUN, ir);
+    tap_dr(2, 64'h0, 1'b0, d);
+    if (d[1:0] != 2'b10) fail($sformatf("MBIST_RUN updated with nothing shifted captured %b, expected 10", d[1:0]));
+    mbist_request = 1'b0;
   endtask
 
   // register map and the status registers, beside the TAP checks
@@ -2261,6 +2381,31 @@ module ste_tb;
     wait_cycles(8);
   endtask
 
+  // A scan shift with SCAN_MODE set. The shift leaves the core and APB flip-flops in no
+  // known state, so the ports are not judged until every domain has been reset, after
+  // which the engine must start empty. SCAN_MODE is held through the shift.
+  task automatic registers_scan();
+    logic [3:0] ir;
+    logic [63:0] d;
+    tap_ir(I_SCAN_MODE, ir);
+    tap_dr(1, 64'h1, 1'b0, d);
+    wait_cycles(8);
+    checking = 1'b0;
+    scan_en = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      scan_in = 12'(rnd());
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    wait_cycles(8);
+    tap_dr(1, 64'h0, 1'b0, d);
+    if (d[0] != 1'b1) fail("SCAN_MODE not held through the scan shift");
+    init_bench();
+    check_empty_engine();
+    check_idcode();
+  endtask
+
   task automatic test_registers();
     logic [3:0] ir;
     logic [63:0] d;
@@ -2290,6 +2435,7 @@ module ste_tb;
       end
       check_idcode();
     join
+    registers_scan();
   endtask
 
   // ==========================================================================
@@ -3303,6 +3449,67 @@ module ste_tb;
     check_quiet_registers();
   endtask
 
+  // WINDOW_BASE writes meet a stream of inserts that are crossed under the old base and
+  // outside the window of the new one. Each insert is checked against one base, so in
+  // acceptance order the acknowledgments are REJECT_CROSSED up to the write and
+  // REJECT_WINDOW after it, and REJECT_WINDOW only once the write has been accepted. A
+  // write is refused while an insert runs, so the stream is long enough for about a dozen
+  // attempts.
+  task automatic review_base_outside();
+    localparam int STREAM = 160;
+    int c[STREAM];
+    int attempts;
+    int status;
+    int crossed;
+    int outside;
+    bit moved;
+    bit order_ok;
+    logic [31:0] rd;
+    logic [31:0] base;
+    bit err;
+    bit done;
+    empty_ladders();
+    set_config(1000, 0, 0, 200);
+    print_at(1500);
+    wait_cycles(100);
+    for (int round = 0; round < 2; round++) begin
+      base = round ? 32'd500 : 32'd1450;
+      for (int i = 0; i < STREAM; i++) c[i] = insert_stop(round, i & 1, 1 + i, round ? 1600 + i : 1400 - i, i);
+      moved = 1'b0;
+      base_other = base;
+      attempts = 0;
+      while (attempts < 40 && !moved && !ack_status_of.exists(c[STREAM-1])) begin
+        apb_do(1'b1, R_WINDOW_BASE, base, rd, err, done);
+        attempts++;
+        if (done && !err) moved = 1'b1;
+        @(negedge clk);
+      end
+      if (moved) begin
+        base_other = reg_base;
+        reg_base = base;
+      end
+      for (int i = 0; i < STREAM; i++) wait_ack(c[i]);
+      base_other = -1;
+      crossed = 0;
+      outside = 0;
+      order_ok = 1'b1;
+      for (int i = 0; i < STREAM; i++) begin
+        status = ack_status_of[c[i]];
+        if (status == REJECT_CROSSED && outside > 0) order_ok = 1'b0;
+        if (status == REJECT_CROSSED) crossed++;
+        else if (status == REJECT_WINDOW) outside++;
+        else fail($sformatf("base move round %0d: insert %0d acknowledged with status %0d", round, i, status));
+      end
+      if (!order_ok) fail($sformatf("base move round %0d: REJECT_CROSSED after REJECT_WINDOW", round));
+      if (outside > 0 && !moved) fail($sformatf("base move round %0d: REJECT_WINDOW with the write refused", round));
+      $display("base move round %0d: write accepted %b after %0d attempts, %0d crossed, %0d outside", round, moved,
+               attempts, crossed, outside);
+      reg_expect(R_WINDOW_BASE, moved ? base : 32'd1000);
+      reg_write(R_WINDOW_BASE, 1000);
+    end
+    check_quiet_registers();
+  endtask
+
   // Cancelled orders must not fill the store during a halt. Back to back outside a halt,
   // the same pairs are the R3 chains of the directed run.
   task automatic review_tombstone_fill();
@@ -3354,6 +3561,7 @@ module ste_tb;
         review_cancel_levels();
         review_window_move();
         review_base_race();
+        review_base_outside();
         review_tombstone_fill();
         review_reclaim();
       end
