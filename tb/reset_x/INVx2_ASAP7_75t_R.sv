@@ -1,0 +1,12 @@
+// ============================================================================
+// INVx2_ASAP7_75t_R.sv : four-state model of the kit inverter
+// ============================================================================
+
+module INVx2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
