@@ -110,5 +110,8 @@ reason = "trst_n clears the TAP asynchronously, and IEEE 1149.1 holds TMS high w
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# The sustained cascade draws more than the MBIST run (runs/ gives both).
 [power]
 workload = "test=workload"
+from_ns  = "cascade_start_ns"
+to_ns    = "cascade_end_ns"

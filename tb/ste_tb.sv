@@ -2479,8 +2479,10 @@ module ste_tb;
     matcher_dmax = 14;
     matcher_jmin = 4;
     matcher_jmax = 6;
+    $display("FIGURE cascade_start_ns %0d", $time);
     print_at(base + 130);
     wait_side_drained(0, 100000);
+    $display("FIGURE cascade_end_ns %0d", $time);
     matcher_on = 1'b0;
     quiesce(1'b1);
 
@@ -2550,6 +2552,7 @@ module ste_tb;
     wait_orders();
 
     // full run; an APB read issued meanwhile stalls until the run ends
+    $display("FIGURE mbist_start_ns %0d", $time);
     mbist_write(2'b01);
     while (mt_print_ready) @(negedge clk);
     apb_limit = 4000;
@@ -2562,6 +2565,7 @@ module ste_tb;
       end
       mbist_wait_done(cycles_full, st);
     join
+    $display("FIGURE mbist_end_ns %0d", $time);
     apb_limit = 400;
     mbist_check_pass(st, cycles_full);
     fig_mbist = cycles_full;
