@@ -18,6 +18,7 @@ UTILIZATION = 0.52
 ASPECT      = 2.0
 CHANNEL     = 14.0
 PAIR_GAP    = 15.12
+STACK_GAP   = 0.96
 SITE_WIDTH  = 0.054
 ROW_HEIGHT  = 0.27
 TRACK_PITCH = 0.048
@@ -154,14 +155,17 @@ def place_macros(macros, sizes, die_width, die_height):
     store_width, store_height = sizes[next(iter(store.values()))[1]]
     table_width, table_height = sizes[next(iter(macros["buy_table"].values()))[1]]
 
-    # order store column at the east edge, centred, pins facing west
+    # Order store column at the east edge, centred, pins facing west. Stacked
+    # macros stand 20 M4 tracks apart, because a wire to the lowest pin of one
+    # breaks M4 spacing to the obstruction of the macro below it.
     store_x = right - store_width
-    store_y = on_track((bottom + top - len(store) * store_height) / 2, "R0", True)
+    column = len(store) * store_height + (len(store) - 1) * STACK_GAP
+    store_y = on_track((bottom + top - column) / 2, "R0", True)
     if store_y - bottom < CHANNEL:
         sys.exit(f"floorplan: the order store column leaves {store_y - bottom:.2f} um above and below")
     placed = []
     for index, bank in enumerate(sorted(store)):
-        placed.append(("order_store", bank, store_x, store_y + index * store_height, "R0"))
+        placed.append(("order_store", bank, store_x, store_y + index * (store_height + STACK_GAP), "R0"))
 
     # Level tables go along the north and south edges, west of the column. With
     # an odd bank count the last table is left without a partner, and as MY its
