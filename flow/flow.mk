@@ -61,7 +61,8 @@ $(CHECK_SDC): check-sdc/%:
 	  taskset -c $(FLOW_CPUS) openroad -no_splash -threads 1 -exit flow/check_sdc.tcl
 
 check-floorplan:
-	taskset -c $(FLOW_CPUS) python3 flow/check_floorplan.py --db $(CHECK_DB) --work $(FLOW_WORK)
+	taskset -c $(FLOW_CPUS) python3 flow/check_floorplan.py --db $(CHECK_DB) --work $(FLOW_WORK) \
+	  --chains $(FLOW_RESULTS)/ste_scan_chains.json
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
