@@ -4,30 +4,38 @@
 
 SIGNOFF      = signoff run signoff/ste.toml
 PLACED_DB    = build/flow/results/asap7/ste/base/3_3_place_gp.odb
+FINAL_DB     = build/flow/results/asap7/ste/base/6_final.odb
+CHAIN_PLAN   = build/flow/results/asap7/ste/base/ste_scan_chains.json
 
-.PHONY: test model-test bench mutants early signoff clean
+.DEFAULT_GOAL := test
+.PHONY: test model-test bench mutants early signoff own-checks final-check bumps-check \
+        power-compare clean
 
 include flow/flow.mk
+include flow/scan_sim.mk
+include flow/check_cases.mk
+include tb/reset_x.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The README names this target as the project's test command.
-# The bench and mutants run beside the flow, on the cores that it leaves free.
+# The bench, coverage and mutants run beside the flow, on the cores that it
+# leaves free.
 test: model-test
 	mkdir -p build
 	taskset -c 4-14 $(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory early; flow_status=$$?; \
 	wait $$bench; bench_status=$$?; \
 	cat build/bench.log; \
-	echo "flow and early sign-off: exit $$flow_status; bench and mutants: exit $$bench_status"; \
+	echo "flow and early sign-off: exit $$flow_status; bench, coverage and mutants: exit $$bench_status"; \
 	test $$flow_status -eq 0 -a $$bench_status -eq 0
 
 model-test:
 	python3 -m unittest discover -s model
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: flow-global-place flow-check
 	$(SIGNOFF) --early $(PLACED_DB) --out build/signoff/early
@@ -35,8 +43,34 @@ early: flow-global-place flow-check
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-signoff:
-	$(SIGNOFF) --out build/signoff/ste
+# Every result is rebuilt from the checkout. The project's own checks run
+# first, then the sign-off command, and the target fails if either failed.
+signoff: flow-final
+	$(MAKE) --no-print-directory -k own-checks; own_status=$$?; \
+	$(SIGNOFF) --out build/signoff/ste; signoff_status=$$?; \
+	echo "own checks: exit $$own_status; signoff: exit $$signoff_status"; \
+	test $$own_status -eq 0 -a $$signoff_status -eq 0
+
+own-checks: bumps-check final-check scan-sim scan-sim-bad reset-x reset-x-bad check-cases
+
+# chains, SLVT share, utilization, pins and macros of the routed database
+final-check:
+	. $(FLOW_OBJECTS)/vars.sh && taskset -c $(FLOW_CPUS) python3 flow/check_floorplan.py \
+	  --db $(FINAL_DB) --work $(FLOW_WORK) --chains $(CHAIN_PLAN)
+
+# The committed bump list must be the one that the grid of this build gives.
+bumps-check:
+	mkdir -p build/signoff
+	python3 flow/bump_sources.py --db $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/ste.bumps.toml
+	diff signoff/ste.bumps.toml build/signoff/ste.bumps.toml
+
+# Power of the sustained cascade (the sign-off workload) and of the MBIST run
+power-compare:
+	mkdir -p build/signoff
+	sed -e 's/^workload = .*/workload = "test=mbist"/' -e 's/^from_ns  = .*/from_ns  = "mbist_start_ns"/' \
+	    -e 's/^to_ns    = .*/to_ns    = "mbist_end_ns"/' signoff/ste.toml > build/signoff/ste_mbist.toml
+	signoff run build/signoff/ste_mbist.toml --only power --out build/signoff/power-mbist
+	$(SIGNOFF) --only power --out build/signoff/power-cascade
 
 clean: flow-clean
 	rm -rf build/signoff
