@@ -58,6 +58,26 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement; scan_out is tied low until then"
 
 [[allow]]
+what   = "unread_input"
+names  = ["gw_order_data[121]", "gw_order_data[120]", "gw_order_data[119]", "gw_order_data[118]",
+          "gw_order_data[117]", "gw_order_data[116]", "gw_order_data[47]", "gw_order_data[46]",
+          "gw_order_data[45]", "gw_order_data[44]", "gw_order_data[43]", "gw_order_data[42]",
+          "mt_print_data[31]", "mt_print_data[30]", "mt_print_data[29]", "mt_print_data[28]",
+          "mt_print_data[27]", "mt_print_data[26]", "mt_print_data[25]", "mt_print_data[24]",
+          "mt_print_data[23]", "mt_print_data[22]", "mt_print_data[21]", "mt_print_data[20]",
+          "mt_print_data[19]", "mt_print_data[18]", "mt_print_data[17]", "mt_print_data[16]",
+          "mt_print_data[15]", "mt_print_data[14]", "mt_print_data[13]", "mt_print_data[12]",
+          "mt_print_data[11]", "mt_print_data[10]", "mt_print_data[9]", "mt_print_data[8]",
+          "mt_print_data[7]", "mt_print_data[6]", "mt_print_data[5]", "mt_print_data[4]",
+          "mt_print_data[3]", "mt_print_data[2]", "mt_print_data[1]", "mt_print_data[0]"]
+reason = "the order message ignores bits 121:116 and 47:42, and the print's quantity and sequence (bits 31:0) are not used by the engine"
+
+[[allow]]
+what   = "constant_output"
+names  = ["gw_ack_data[59]", "gw_ack_data[58]"]
+reason = "bits 59:58 of the acknowledgment are zero by format"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches hold scan data for half a cycle where a chain passes between clock branches"
