@@ -64,13 +64,13 @@ bumps-check:
 	python3 flow/bump_sources.py --db $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/ste.bumps.toml
 	diff signoff/ste.bumps.toml build/signoff/ste.bumps.toml
 
-# Power of the sustained cascade (the sign-off workload) and of the MBIST run
+# Power of the MBIST run (the sign-off workload) and of the sustained cascade
 power-compare:
 	mkdir -p build/signoff
-	sed -e 's/^workload = .*/workload = "test=mbist"/' -e 's/^from_ns  = .*/from_ns  = "mbist_start_ns"/' \
-	    -e 's/^to_ns    = .*/to_ns    = "mbist_end_ns"/' signoff/ste.toml > build/signoff/ste_mbist.toml
-	signoff run build/signoff/ste_mbist.toml --only power --out build/signoff/power-mbist
-	$(SIGNOFF) --only power --out build/signoff/power-cascade
+	sed -e 's/^workload = .*/workload = "test=workload"/' -e 's/^from_ns  = .*/from_ns  = "cascade_start_ns"/' \
+	    -e 's/^to_ns    = .*/to_ns    = "cascade_end_ns"/' signoff/ste.toml > build/signoff/ste_cascade.toml
+	signoff run build/signoff/ste_cascade.toml --only power --out build/signoff/power-cascade
+	$(SIGNOFF) --only power --out build/signoff/power-mbist
 
 clean: flow-clean
 	rm -rf build/signoff

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import math
 import os
 import sys
 
@@ -50,18 +49,12 @@ def main():
         sys.exit(f"bump_sources: cannot read {args.db}")
     block = db.getChip().getBlock()
 
-    # Each rail has a bump every 50 um on alternate M9 straps. Where the block
-    # sits on the chip's bump grid is not known, so the rows are centred on the
-    # die, a VSS row on its centre line and the VDD rows half a pitch away.
-    units = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
-    bottom, top = die.yMin() / units, die.yMax() / units
-    middle = (bottom + top) / 2
+    # VDD bumps sit on alternate M9 and M8 crossings, VSS bumps half a pitch
+    # away on both axes, so each rail has bumps 50 um apart.
     lines = []
-    for net, first, shift in (("VDD", 0, BUMP_PITCH / 2), ("VSS", 1, 0.0)):
+    for net, first in (("VDD", 0), ("VSS", 1)):
         columns = every_other([(b[0] + b[2]) / 2 for b in straps(block, net, "M9")], first)
-        start = middle + shift - BUMP_PITCH * math.floor((middle + shift - bottom) / BUMP_PITCH)
-        rows = [start + BUMP_PITCH * i for i in range(int((top - start) // BUMP_PITCH) + 1)]
+        rows = every_other([(b[1] + b[3]) / 2 for b in straps(block, net, "M8")], first)
         points = [f'["M9", {x:.3f}, {y:.3f}]' for y in rows for x in columns]
         lines.append(f"sources.{net} = [\n  " + ",\n  ".join(points) + ",\n]")
 

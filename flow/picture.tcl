@@ -17,5 +17,12 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# routed wires, when the database has them
+if {[info exists ::env(STE_ROUTED)] && $::env(STE_ROUTED)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
+
 # about 800 pixels over the long edge
 save_image -resolution 0.28 $::env(STE_PICTURE)

@@ -7,8 +7,10 @@ Runs of ste
 ==============
 
 Each run that reached a stage of the flow is listed in the following table.
-Slack is at the slow corner with ideal clocks, OCV derates and uncertainty,
-after detailed placement. A dash marks a figure that the stage does not give.
+Up to R03, slack is at the slow corner with ideal clocks, OCV derates and
+uncertainty, after detailed placement. From R04 on, it is sign-off's worst over
+all four modes and the slow, typical and fast corners, on the routed and
+extracted layout. A dash marks a figure that the stage does not give.
 
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 Run    RTL            Stage       WNS ps   TNS ps   Hold    Overflow  DRC    Area um2    Decision
@@ -16,7 +18,10 @@ Run    RTL            Stage       WNS ps   TNS ps   Hold    Overflow  DRC    Are
 R01    3cc8fc3        placement   +49.6    0        --      --        --     12,142      cell count 17% over plan
 R02    3cc8fc3, 768   synthesis   --       --       --      --        --     10,689      ``WINDOW_TICKS`` = 768
 R03    3412c5f        placement   +128.1   0        --      --        --     10,689      trial netlist placed
+R04    3412c5f        GDS         +86.2    0        +4.2    0         3      11,337      store macros spaced apart
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 
 The area column is the synthesized chip area with macros, from the synthesis
-report. Hold, overflow and DRC are left for the clock tree and routing stages.
+report, up to R03, and the placed cell and macro area from sign-off after it.
+Overflow is global routing's, and DRC counts the detailed router's markers as
+sign-off's routing check reads them.

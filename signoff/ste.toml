@@ -130,8 +130,9 @@ reason = "trst_n clears the TAP asynchronously, and IEEE 1149.1 holds TMS high w
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The sustained cascade draws more than the MBIST run (runs/ gives both).
+# The MBIST run draws more than the sustained cascade (run R04: 48.19 mW
+# against 47.75 mW), so it is the workload.
 [power]
-workload = "test=workload"
-from_ns  = "cascade_start_ns"
-to_ns    = "cascade_end_ns"
+workload = "test=mbist"
+from_ns  = "mbist_start_ns"
+to_ns    = "mbist_end_ns"

@@ -9,66 +9,103 @@ control that halts at a price band or an election count. The block is
 implemented flat in ASAP7 at 830.08 MHz (1,205 ps) with ten SRAM macros,
 muxed-D scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-![Placed layout](doc/pictures/ste_placed.png)
+![Routed layout](doc/pictures/ste_routed.png)
 
-The picture shows the placed design of run R03 (105.3 x 210.6 um die): the order-store column at the
-east edge, the buy level tables along the north edge and the sell level tables
-along the south edge, with the power mesh drawn over the cells.
+The picture shows the routed design of run R04 (105.3 x 210.6 um die), drawn
+by flow/picture.tcl: the order-store column at the east edge, the level tables
+along the north and south edges, the gateway and matcher pins on the west edge
+and the APB, TAP and scan pins on the south edge, under the power straps.
 
 ## Status
 
-The design is at the trial-netlist stage. It is placed, not routed, and it is
-not signed off. The figures below come from commit 4e090a5 (RTL of commit 3412c5f, testbench of 4e090a5) unless a row says
-otherwise.
+The design is routed to GDS and has had one full sign-off, which ended in
+SIGNOFF FAIL. It is not signed off. The figures below come from run R04 (RTL
+of commit 3412c5f, flow of commit 85b1951, sign-off configuration of commit
+49ac065) unless a row says otherwise.
 
 The targets are compared with the measured results in the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Print to first election | 8 cycles | 7 cycles | `signoff --only bench`, worst over all runs |
+| Print to first election | 8 cycles | 7 cycles | `signoff` bench, worst over all runs |
 | Stop interval within a level | 1 cycle | 1 cycle | as above |
 | Level step | 4 cycles | 3 cycles | as above |
-| MBIST run, TAP start to all passed | 20,000 cycles | 5,511 cycles (5,311 in the mbist run) | as above |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff --only mutants` |
-| Synthesized instances | 50,000 planned, 100,000 locked ceiling | 52,269 (10 macros included) | synthesis report, run R03 |
-| Core utilization at the outline | 52% | 52.0% at the outline, 51.7% placed | flow/check_floorplan.py, run R03 |
-| Placed setup slack, slow corner | -60 ps or better | +128.1 ps, TNS 0 | flow/report_placed.tcl, run R03 |
-| Constraints of the four modes | `signoff --early` passes | SIGNOFF PARTIAL, nothing failing | run R03 |
-| Scan chain lengths within 1% | 12 chains | not stitched yet | |
-| SLVT share | at most 25% of cells | 0 of 50,739 placed cells (one-off query, no script yet) | |
-| Timing in every mode, both corners | no negative slack | not run yet | |
-| Static IR drop | 2.4% at the workload's power | not run yet | |
+| MBIST run, TAP start to all passed | 20,000 cycles | 5,511 cycles | as above |
+| Line and branch coverage | 90% each | 99.7% and 99.0%, no exclusions | `signoff` coverage |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff` mutants |
+| Synthesized instances | 50,000 planned, 100,000 locked ceiling | 52,269 (10 macros included) | synthesis report |
+| Slack, four modes, SS/TT/FF | not negative | setup +86.2 ps, hold +4.2 ps | `signoff` slack, run R04 |
+| Clock-pin slew, port-register skew | 60 ps, 5% of the period | 46.5 ps, 9.6 ps | `signoff` clocks, run R04 |
+| Core utilization | 52% at the outline | 52.0% at the outline, 53.2% routed | `signoff` placement, run R04 |
+| SLVT share | at most 25% of cells | 0.45% (236 of 52,761) | flow/check_floorplan.py, run R04 |
+| Scan chains | 12, lengths within 1% | 12 chains of 455 and 456 flops, 2 lockup latches | flow/check_floorplan.py, `make scan-sim` |
+| Power, MBIST run | recorded | 48.19 mW (cascade 47.75 mW) | `signoff` power, run R04 |
+| Static IR drop | 2.4% | VDD 2.59%, VSS 2.26% | `signoff` ir, run R04 |
+| Routing | no marker | 3 M4 spacing markers | `signoff` routing, run R04 |
 
 The window size follows the sizing rule of the specification. The first
 synthesis counted 64,904 cells at 1,024 ticks, and the RTL of commit 3cc8fc3
 gave 58,660 at 1,024 and 52,269 at 768, so `WINDOW_TICKS` is 768 (runs R01 and
 R02).
 
+### RTL freeze
+
+The RTL is frozen at commit 3412c5f. Synthesis gives 52,269 instances
+(52,259 cells and 10 macros) at `WINDOW_TICKS` = 768, and 52% utilization
+gives a die of 105.300 x 210.600 um and a core of 103.140 x 208.440 um. After
+the freeze, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
 ### Closed
 
 - Specification (doc/plan.rst, doc/interface.rst) and the review table
-  (doc/design_review.rst).
+  (doc/design_review.rst), with findings R10 and R11 covered by run R04.
 - Python transaction model with its own tests (model/).
 - Full RTL at the chosen size, every unit and macro (rtl/).
-- Self-checking testbench of eleven runs that pass on the RTL, with the four
-  figures within their goals (tb/ste_tb.sv).
-- Mutation testing in CI, above its bars.
-- Constraints of the four modes (constraints/), passing `signoff run --early`.
-- Floorplan generator, power grid, scan flop replacement and placement
-  (flow/).
+- Self-checking testbench of eleven runs, with the four figures within their
+  goals, 99.7% line and 99.0% branch coverage, and mutants above their bars.
+- Constraints of the four modes (constraints/).
+- Floorplan generator, power grid, scan replacement and stitching, clock tree,
+  routing, fill and GDS (flow/).
+- The project's own checks: the scan shift simulation (`make scan-sim`), the
+  four-state reset simulation (`make reset-x`), the database check of chains,
+  SLVT share, utilization, pins and macros (flow/check_floorplan.py), and the
+  bump list check. Each has a bad case that it is seen to fail on
+  (`make scan-sim-bad`, `make reset-x-bad`, `make check-cases`).
+- In run R04, every sign-off check but the five below passed, among them
+  slack, clocks, electrical, sdc, constrained, exceptions, equiv, rtl, gatesim,
+  power, drc (49 of 242 windows) and lvs (by trace, since the kit has no LVS
+  deck).
 
 ### Open
 
+The misses of run R04 are listed in the following table, with the change that
+answers each. signoff/pending lists those that no later run has cleared.
+
+| Check | Figure | Change |
+|---|---|---|
+| structure | 44 unread inputs, 2 constant outputs | ignored and zero format fields listed under `[[allow]]` |
+| crossings | chain 5 ended on a reset synchronizer's first stage | synchronizer pairs kept together in the chains |
+| routing | 3 M4 spacing markers at the store column | 0.96 um between stacked store macros |
+| ir | VDD 2.59% (limit 2.4%) at a north level table | none yet, see below |
+| record | no runs/signoff.csv row | to be written by the next full run |
+
+- The VDD drop is highest at the north level tables, 21 um beyond the last row
+  of VDD bumps, which sit on the M8 and M9 crossings. Bump rows centred on the
+  die but off those crossings gave 6.59%, since the thin M9 then carries the
+  current to the next via. Offsetting the mesh so that its crossings fall on a
+  centred bump grid is the next change to try.
 - Two mutants survive, and no test at the ports is known to reach them. One
   corrupts the tail that the sell sweep reads ahead, which only a halt
   write-back of a crossed level stores, and the walk empties that level
   before any insert reads the tail. The other adds idle reads on a buy
   level-table bank, whose data no unit takes.
-- Scan stitching, the clock tree, routing, GDS and the full sign-off in every
-  mode have not been run.
-- The scan shift simulation (review finding R10), the four-state reset
-  simulation and the SLVT-share script are not written yet.
-- Gate-level simulation, coverage, equivalence and IR drop have not been run.
+- The SRAM timing views are typical only, so every path through a macro and
+  the macro power are estimates.
+- The DRC deck ran on 49 of the die's 242 windows, as sign-off draws them.
+- The scan shift simulation runs without delays, so it shows connectivity,
+  order and polarity, not shift timing, which sign-off's shift mode covers.
+  The reset simulation runs on the RTL with idle inputs.
 
 ## Tools
 
@@ -82,10 +119,20 @@ Python 3 and GNU make. Nothing else is fetched.
     make test
 
 This runs the model's tests, `signoff run signoff/ste.toml --only
-lock,design,bench,mutants`, the flow through global placement with the
-constraint, macro and supply checks, the floorplan check, and `signoff run
---early` on the placed database. It took 21 minutes on this machine for
-commit b09607a, against an aim of 20. CI runs it through .ci/run.
+lock,design,bench,coverage,mutants`, the flow through global placement with
+scan stitching and the constraint, macro and supply checks, the database check
+of floorplan, pins and chains, and `signoff run --early` on the placed
+database. CI runs it through .ci/run.
+
+## Sign-off command
+
+    make signoff FLOW_CPUS=0-7
+
+This rebuilds the flow from the checkout to GDS, runs the project's own checks
+(`make own-checks`) and then `signoff run signoff/ste.toml` in full. It takes
+about three and a half hours on eight cores, most of it in detailed routing and
+the sign-off run. `make power-compare` gives the power of the sustained cascade
+beside that of the MBIST run, the sign-off workload.
 
 ## Layout of the repository
 
