@@ -2,10 +2,16 @@
 # Makefile : build, test and sign-off targets of ste
 # ============================================================================
 
-SIGNOFF      = signoff run signoff/ste.toml
-PLACED_DB    = build/flow/results/asap7/ste/base/3_3_place_gp.odb
-FINAL_DB     = build/flow/results/asap7/ste/base/6_final.odb
-CHAIN_PLAN   = build/flow/results/asap7/ste/base/ste_scan_chains.json
+SIGNOFF      = signoff run signoff/ste.toml -D flow=$(FLOW_WORK)
+PLACED_DB    = $(FLOW_RESULTS)/3_3_place_gp.odb
+FINAL_DB     = $(FLOW_RESULTS)/6_final.odb
+CHAIN_PLAN   = $(FLOW_RESULTS)/ste_scan_chains.json
+
+# the own checks read the same flow folder
+SCAN_DB      = $(FINAL_DB)
+SCAN_CHAINS  = $(CHAIN_PLAN)
+CASE_RESULTS = $(FLOW_RESULTS)
+CASE_WORK    = $(FLOW_WORK)
 
 .DEFAULT_GOAL := test
 .PHONY: test model-test bench mutants early signoff own-checks final-check bumps-check \
