@@ -61,6 +61,7 @@ own-checks: bumps-check final-check scan-sim scan-sim-bad reset-x reset-x-bad ch
 
 # chains, SLVT share, utilization, pins and macros of the routed database
 final-check:
+	$(ORFS) vars
 	. $(FLOW_OBJECTS)/vars.sh && taskset -c $(FLOW_CPUS) python3 flow/check_floorplan.py \
 	  --db $(FINAL_DB) --work $(FLOW_WORK) --chains $(CHAIN_PLAN)
 
