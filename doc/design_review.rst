@@ -76,12 +76,12 @@ The findings of the first review are listed in the following table.
      - high
      - APB flip-flops cannot shift on the core clock pin.
      - The ``pclk`` tree is fed from ``clk`` through ``ste_clock_mux`` in test mode.
-     - ``make scan-sim`` (flow/scan_sim), which sets SCAN_MODE through the TAP and shifts a pattern through all 12 chains of the routed netlist; every chain measured its planned length in run R04, including the chain whose APB flops sit behind the clock mux
+     - ``make scan-sim`` (flow/scan_sim), which sets SCAN_MODE through the TAP and shifts a pattern through all 12 chains of the routed netlist; every chain measured its planned length in runs R04 and R05, including the chain whose APB flops sit behind the clock mux
    * - R11
      - medium
      - Port budgets are missing in some modes, and some ports have no driver or load.
      - Every port entry lists all four modes, one driver for every input, loads on every output.
-     - ``signoff run --early`` in CI on all four modes, and the full sign-off of run R04, whose slack, clocks, sdc, constrained and exceptions checks passed in all four modes at the slow, typical and fast corners
+     - ``signoff run --early`` in CI on all four modes, and the full sign-off of runs R04 and R05, whose slack, clocks, sdc, constrained and exceptions checks passed in all four modes at the slow, typical and fast corners
    * - R12
      - medium
      - The locked 100,000 cells let the size check pass at three times the estimate.

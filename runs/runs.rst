@@ -19,6 +19,7 @@ R01    3cc8fc3        placement   +49.6    0        --      --        --     12,
 R02    3cc8fc3, 768   synthesis   --       --       --      --        --     10,689      ``WINDOW_TICKS`` = 768
 R03    3412c5f        placement   +128.1   0        --      --        --     10,689      trial netlist placed
 R04    3412c5f        GDS         +86.2    0        +4.2    0         3      11,337      store macros spaced apart
+R05    3412c5f        GDS         +73.3    0        +1.4    0         0      11,340      IR drop on VDD left open
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 
 The area column is the synthesized chip area with macros, from the synthesis

@@ -1,0 +1,22 @@
+name,figure,value
+ste,bench_cascade_end_ns,3768
+ste,bench_cascade_start_ns,3115
+ste,bench_level_step_cycles,2
+ste,bench_mbist_cycles,5311
+ste,bench_mbist_end_ns,8936
+ste,bench_mbist_start_ns,828
+ste,bench_print_to_election_cycles,7
+ste,bench_stop_interval_cycles,1
+ste,cell_area_um2,6424.81
+ste,core_area_um2,21498.5
+ste,die_area_um2,22176.2
+ste,excepted_endpoints,1242
+ste,exceptions,42
+ste,hold_slack_ns,0.001366
+ste,max_delays_ns,1.205
+ste,period_ns,1.205
+ste,power_mw,48.2148
+ste,setup_slack_ns,0.073274
+ste,synth_cells,52259
+ste,timed_endpoints,44202
+ste,wire_length_um,351542

@@ -11,17 +11,19 @@ muxed-D scan, March C- MBIST and an IEEE 1149.1 TAP.
 
 ![Routed layout](doc/pictures/ste_routed.png)
 
-The picture shows the routed design of run R04 (105.3 x 210.6 um die), drawn
+The picture shows the routed design of run R05 (105.3 x 210.6 um die), drawn
 by flow/picture.tcl: the order-store column at the east edge, the level tables
 along the north and south edges, the gateway and matcher pins on the west edge
 and the APB, TAP and scan pins on the south edge, under the power straps.
 
 ## Status
 
-The design is routed to GDS and has had one full sign-off, which ended in
-SIGNOFF FAIL. It is not signed off. The figures below come from run R04 (RTL
-of commit 3412c5f, flow of commit 85b1951, sign-off configuration of commit
-49ac065) unless a row says otherwise.
+The design is routed to GDS and has had two full sign-off runs. The last one
+ended in SIGNOFF OPEN, with 28 checks passed and one miss, the static IR drop
+on VDD, listed in signoff/pending. The design is not signed off.
+The figures below come from run R05 (RTL of commit 3412c5f, floorplan of
+commit 2e1599f, sign-off configuration of commit dc3d638) unless a row says
+otherwise.
 
 The targets are compared with the measured results in the following table.
 
@@ -34,14 +36,15 @@ The targets are compared with the measured results in the following table.
 | Line and branch coverage | 90% each | 99.7% and 99.0%, no exclusions | `signoff` coverage |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff` mutants |
 | Synthesized instances | 50,000 planned, 100,000 locked ceiling | 52,269 (10 macros included) | synthesis report |
-| Slack, four modes, SS/TT/FF | not negative | setup +86.2 ps, hold +4.2 ps | `signoff` slack, run R04 |
-| Clock-pin slew, port-register skew | 60 ps, 5% of the period | 46.5 ps, 9.6 ps | `signoff` clocks, run R04 |
-| Core utilization | 52% at the outline | 52.0% at the outline, 53.2% routed | `signoff` placement, run R04 |
-| SLVT share | at most 25% of cells | 0.45% (236 of 52,761) | flow/check_floorplan.py, run R04 |
-| Scan chains | 12, lengths within 1% | 12 chains of 455 and 456 flops, 2 lockup latches | flow/check_floorplan.py, `make scan-sim` |
-| Power, MBIST run | recorded | 48.19 mW (cascade 47.75 mW) | `signoff` power, run R04 |
-| Static IR drop | 2.4% | VDD 2.59%, VSS 2.26% | `signoff` ir, run R04 |
-| Routing | no marker | 3 M4 spacing markers | `signoff` routing, run R04 |
+| Slack, four modes, SS/TT/FF | not negative | setup +73.3 ps, hold +1.4 ps | `signoff` slack |
+| Clock-pin slew, port-register skew | 60 ps, 5% of the period | 47.6 ps, 11.2 ps | `signoff` clocks |
+| Core utilization | 52% at the outline | 52.0% at the outline, 53.2% routed | `signoff` placement |
+| SLVT share | at most 25% of cells | 0.42% (223 of 52,756) | flow/check_floorplan.py |
+| Scan chains | 12, lengths within 1% | 12 chains of 454 to 456 flops (0.44%), 2 lockup latches | flow/check_floorplan.py, `make scan-sim` |
+| Power, MBIST run (workload) | recorded | 48.21 mW | `signoff` power |
+| Power, sustained cascade | recorded | 47.78 mW, below the MBIST run | `make power-compare` |
+| Static IR drop | 2.4% | VDD 2.65%, VSS 2.30% | `signoff` ir |
+| Routing | no marker | 0 markers, 351,542 um of wire | `signoff` routing |
 
 The window size follows the sizing rule of the specification. The first
 synthesis counted 64,904 cells at 1,024 ticks, and the RTL of commit 3cc8fc3
@@ -59,7 +62,7 @@ test, named in its commit.
 ### Closed
 
 - Specification (doc/plan.rst, doc/interface.rst) and the review table
-  (doc/design_review.rst), with findings R10 and R11 covered by run R04.
+  (doc/design_review.rst), with findings R10 and R11 covered by runs R04 and R05.
 - Python transaction model with its own tests (model/).
 - Full RTL at the chosen size, every unit and macro (rtl/).
 - Self-checking testbench of eleven runs, with the four figures within their
@@ -72,29 +75,26 @@ test, named in its commit.
   SLVT share, utilization, pins and macros (flow/check_floorplan.py), and the
   bump list check. Each has a bad case that it is seen to fail on
   (`make scan-sim-bad`, `make reset-x-bad`, `make check-cases`).
-- In run R04, every sign-off check but the five below passed, among them
-  slack, clocks, electrical, sdc, constrained, exceptions, equiv, rtl, gatesim,
-  power, drc (49 of 242 windows) and lvs (by trace, since the kit has no LVS
-  deck).
+- In run R05, every sign-off check but IR drop passed, among them slack,
+  clocks, electrical, sdc, constrained, exceptions, crossings, structure,
+  equiv, rtl, gatesim, power, routing, drc (49 of 242 windows) and lvs (by
+  trace, since the kit has no LVS deck). runs/signoff.csv holds its figures.
+- The misses of run R04 (unlisted format fields, a chain ending on a reset
+  synchronizer, three M4 spacing markers at the store column) were mended in
+  run R05.
 
 ### Open
 
-The misses of run R04 are listed in the following table, with the change that
-answers each. signoff/pending lists those that no later run has cleared.
-
-| Check | Figure | Change |
-|---|---|---|
-| structure | 44 unread inputs, 2 constant outputs | ignored and zero format fields listed under `[[allow]]` |
-| crossings | chain 5 ended on a reset synchronizer's first stage | synchronizer pairs kept together in the chains |
-| routing | 3 M4 spacing markers at the store column | 0.96 um between stacked store macros |
-| ir | VDD 2.59% (limit 2.4%) at a north level table | none yet, see below |
-| record | no runs/signoff.csv row | to be written by the next full run |
-
-- The VDD drop is highest at the north level tables, 21 um beyond the last row
-  of VDD bumps, which sit on the M8 and M9 crossings. Bump rows centred on the
-  die but off those crossings gave 6.59%, since the thin M9 then carries the
-  current to the next via. Offsetting the mesh so that its crossings fall on a
-  centred bump grid is the next change to try.
+- Static IR drop on VDD is 2.65% against 2.4%, at the top order-store macro,
+  28 um east of the nearest VDD bump column (signoff/pending). The VDD bumps sit
+  on alternate M9 straps, which leaves the east 38 um of the die without one.
+  Bump rows centred on the die but off the M8 crossings gave 6.59% on the
+  database of run R04, since the thin M9 then carries the current to the next
+  via. A mesh whose crossings fall on a bump grid centred on the die is the
+  next change to try.
+- The worst hold slack is 1.4 ps at the fast corner. Flat timing at a top level
+  has read a block's hold 4 to 6 ps worse than the block alone, so hold needs
+  margin before integration.
 - Two mutants survive, and no test at the ports is known to reach them. One
   corrupts the tail that the sell sweep reads ahead, which only a halt
   write-back of a crossed level stores, and the walk empties that level
@@ -129,9 +129,9 @@ database. CI runs it through .ci/run.
     make signoff FLOW_CPUS=0-7
 
 This rebuilds the flow from the checkout to GDS, runs the project's own checks
-(`make own-checks`) and then `signoff run signoff/ste.toml` in full. It takes
-about three and a half hours on eight cores, most of it in detailed routing and
-the sign-off run. `make power-compare` gives the power of the sustained cascade
+(`make own-checks`) and then `signoff run signoff/ste.toml` in full. Run R05
+took just under two hours for the flow on eight cores, more than half of it in
+detailed routing, and 15 minutes for the sign-off run. `make power-compare` gives the power of the sustained cascade
 beside that of the MBIST run, the sign-off workload.
 
 ## Layout of the repository
@@ -139,10 +139,11 @@ beside that of the MBIST run, the sign-off workload.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `ste` |
-| tb/ | self-checking testbench |
+| tb/ | self-checking testbench, SRAM models and the four-state reset simulation |
 | model/ | Python transaction model and its tests |
 | constraints/ | one SDC for each mode, with shared port budgets |
-| flow/ | ORFS configuration, floorplan generator, Tcl hooks and checks |
+| flow/ | ORFS configuration, floorplan and bump generators, scan stitching, Tcl hooks, checks and the scan shift simulation |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, review table, layout picture |
-| runs/ | table of runs and a record of each run that decided something |
+| runs/ | table of runs, a record of each run that decided something, and the recorded sign-off figures |
+| tests/cases/ | generators of the bad inputs that the project's own checks must fail on |
