@@ -131,7 +131,10 @@ database. CI runs it through .ci/run.
 This rebuilds the flow from the checkout to GDS, runs the project's own checks
 (`make own-checks`) and then `signoff run signoff/ste.toml` in full. Run R05
 took just under two hours for the flow on eight cores, more than half of it in
-detailed routing, and 15 minutes for the sign-off run. `make power-compare` gives the power of the sustained cascade
+detailed routing, and 15 minutes for the sign-off run. That run was built by
+`make flow-final` in a folder of its own from the synthesis of run R04, and
+the own checks and the sign-off command were run on it one by one; one
+`make signoff` from a clean checkout has not been run yet. `make power-compare` gives the power of the sustained cascade
 beside that of the MBIST run, the sign-off workload.
 
 ## Layout of the repository
