@@ -218,6 +218,7 @@ module ste #(
     .clk                 (clk),
     .reset               (functional_reset),
     .scan_en             (scan_en),
+    .test_mode           (test_mode),
     .gw_order_valid      (gw_order_valid),
     .gw_order_ready      (gw_order_ready),
     .gw_order_data       (gw_order_data),

@@ -8,6 +8,7 @@ module ste_engine #(
   input  logic                            clk,
   input  logic                            reset,
   input  logic                            scan_en,
+  input  logic                            test_mode,
 
   // gateway
   input  logic                            gw_order_valid,
@@ -660,12 +661,13 @@ module ste_engine #(
     );
 
     ste_sram_256x32 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata (sram_wdata),
-      .rdata (table_bank_rdata[0][b])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (sram_ce),
+      .we        (sram_we),
+      .addr      (sram_addr),
+      .wdata     (sram_wdata),
+      .rdata     (table_bank_rdata[0][b])
     );
   end
 
@@ -700,12 +702,13 @@ module ste_engine #(
     );
 
     ste_sram_256x32 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata (sram_wdata),
-      .rdata (table_bank_rdata[1][b])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (sram_ce),
+      .we        (sram_we),
+      .addr      (sram_addr),
+      .wdata     (sram_wdata),
+      .rdata     (table_bank_rdata[1][b])
     );
   end
 
@@ -742,12 +745,13 @@ module ste_engine #(
     );
 
     ste_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata (sram_wdata),
-      .rdata (store_bank_rdata[b])
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (sram_ce),
+      .we        (sram_we),
+      .addr      (sram_addr),
+      .wdata     (sram_wdata),
+      .rdata     (store_bank_rdata[b])
     );
   end
 
