@@ -14,8 +14,10 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 # Targets and kit figures (um)
 # ----------------------------------------------------------------------------
-UTILIZATION = 0.52
-ASPECT      = 2.0
+# The outline was frozen with the RTL, as the 2:1 die whose core the
+# synthesized cells with scan and the macros filled to 52%.
+DIE_WIDTH   = 105.3
+DIE_HEIGHT  = 210.6
 CHANNEL     = 14.0
 PAIR_GAP    = 15.12
 STACK_GAP   = 0.96
@@ -108,21 +110,6 @@ def netlist_macros(netlist, masters):
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-def snap(value, grid):
-    return round(round(value / grid) * grid, 4)
-
-
-def outline(cell_area, macro_area):
-    """A 2:1 die whose core, inside an even margin, is filled to the target."""
-    core_area = (cell_area + macro_area) / UTILIZATION
-    # (width - 2m) * (2 width - 2m) = core area
-    m = MARGIN
-    die_width = (6 * m + math.sqrt(36 * m * m - 8 * (4 * m * m - core_area))) / 4
-    die_width = snap(die_width, 2 * SITE_WIDTH)
-    die_height = snap(die_width * ASPECT, 2 * ROW_HEIGHT)
-    return die_width, die_height
-
-
 # ----------------------------------------------------------------------------
 # Macro slots
 # ----------------------------------------------------------------------------
@@ -393,7 +380,7 @@ def main():
     macro_sizes = lef_sizes(MACRO_LEFS)
     macros = netlist_macros(netlist, list(macro_sizes))
 
-    width, height = outline(cell_area + scan_area, macro_area)
+    width, height = DIE_WIDTH, DIE_HEIGHT
     slots = place_macros(macros, macro_sizes, width, height)
     west, south = place_pins(slots, width, height)
 
