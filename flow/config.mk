@@ -75,7 +75,10 @@ export MAX_ROUTING_LAYER  = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.62
-export HOLD_SLACK_MARGIN    = 10
+
+# Sign-off read hold 8.6 ps below the flow's repair target in run R05
+# (derate and extracted RC), so the flow repairs hold to 20 ps.
+export HOLD_SLACK_MARGIN    = 20
 export SETUP_SLACK_MARGIN   = 0
 export POST_GLOBAL_PLACE_TCL = $(STE_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(STE_FLOW)/report_placed.tcl
