@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : power grid from the M1 rails to the M8 and M9 mesh
+# pdn.tcl : power grid from the M1 rails to the bump mesh
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -25,10 +25,54 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch 10.8 -offset 1.2
 
-# mesh under the bumps, which sit 50 um apart for each rail
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
+# ----------------------------------------------------------------------------
+# Bump mesh
+# ----------------------------------------------------------------------------
+# Each bump column carries a bus of five M9 straps of its own rail, and each
+# bump row a bus of five M8 straps, so the middle straps cross on the bump.
+# 2.0 um is the layers' maximum width. At a 4 um pitch pdngen dropped every
+# other strap of a bus, so the straps stay 5 um apart.
+set bump_pitch  50.0
+set bus_width   2.0
+set bus_pitch   5.0
+set bus_straps  5
 
+# bumps 50 um apart for each rail, from the die origin VDD at (2.65, 30.3), VSS at (27.65, 5.3)
+set bump_origin {VDD {2.65 30.3} VSS {27.65 5.3}}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+# lay one strap of every bus of a rail, at pitch 50 from the core's edge
+proc add_bus_strap {layer net centre core_low core_high width pitch} {
+  set offset [expr {fmod(fmod($centre - $core_low, $pitch) + $pitch, $pitch)}]
+  if {$offset < $width / 2} {
+    set offset [expr {$offset + $pitch}]
+  }
+  if {$core_low + $offset + $width / 2 > $core_high} {
+    return
+  }
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -nets $net
+}
+
+foreach {net origin} $bump_origin {
+  lassign $origin bump_x bump_y
+  set column [expr {[$die xMin] / double($units) + $bump_x}]
+  set row    [expr {[$die yMin] / double($units) + $bump_y}]
+  for {set strap 0} {$strap < $bus_straps} {incr strap} {
+    set shift [expr {($strap - ($bus_straps - 1) / 2) * $bus_pitch}]
+    add_bus_strap M9 $net [expr {$column + $shift}] \
+      [expr {[$core xMin] / double($units)}] [expr {[$core xMax] / double($units)}] $bus_width $bump_pitch
+    add_bus_strap M8 $net [expr {$row + $shift}] \
+      [expr {[$core yMin] / double($units)}] [expr {[$core yMax] / double($units)}] $bus_width $bump_pitch
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Core connections
+# ----------------------------------------------------------------------------
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,7 +86,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grid
 # ----------------------------------------------------------------------------
 set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_masters [[$inst getMaster] getName]
   }
