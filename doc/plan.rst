@@ -312,6 +312,32 @@ branches. The TAP's ``tck`` flip-flops are left out, because they hold the test
 mode during the test. Every other flip-flop is scanned. Clock gates take
 ``scan_en`` on their test enable.
 
+The macros are in no chain, so each SRAM wrapper has an observe register of
+the macro's data width, clocked by ``clk`` and scanned with the core. In test
+mode each bit captures the XOR of one write-data bit, one address bit (bit
+*i* takes address bit *i* mod 8) and the chip enable (even bits) or write
+enable (odd bits), and the register drives the wrapper's read data in place
+of the macro. Every macro input then reaches a flip-flop in capture, and the
+logic behind the read data is loaded from the chains. Outside test mode the
+register holds zero and the read data comes from the macro through one mux.
+The observe paths are timed in the capture mode and the mux in every mode.
+The share of cells that reach only macro inputs, or are fed only by macro
+outputs, is measured by flow/macro_cones.py, which fails above 1%. The figures
+are given in the following table.
+
+==============================================  =================  ====================
+Cells (global placement)                        Without bypass     With bypass
+==============================================  =================  ====================
+Fan-out reaches only macro inputs               992 (1.95%)        237 (0.43%)
+Fan-in only from macro outputs                  306 (0.60%)        1 (0.00%)
+Input pins fed only by macro outputs            1,644 (1.27%)      449 (0.32%)
+==============================================  =================  ====================
+
+The figures without the bypass are those of run R05 (commit 3412c5f), and
+those with it come from the RTL of commit 06420cb at global placement. Most
+of the cells that remain are placement buffers on the macro input nets, past
+the point where the observe register taps them.
+
 7.3 MBIST
 ---------
 
