@@ -388,12 +388,28 @@ table's pins, and the walk west of the order-store column.
 ---------
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that
-also reach the macros' M4 pins, and an M8 and M9 mesh fed from bumps on a
-50 um grid for each rail. The static drop limit of the requirements is 3% at
-1.25 times the workload's power. Drop is linear in current, so the limit is
-3% / 1.25 = 2.4% at the workload's power. The workload is the sustained
-cascade or the MBIST run, whichever draws more. Each macro is counted at
-1.6 mW (256x64) or 1.0 mW (256x32).
+also reach the macros' M4 pins, M7 straps, and an M8 and M9 mesh fed from
+bumps on a 50 um grid for each rail. The static drop limit of the requirements
+is 3% at 1.25 times the workload's power. Drop is linear in current, so the
+limit is 3% / 1.25 = 2.4% at the workload's power. The workload is the
+sustained cascade or the MBIST run, whichever draws more.
+
+The top grid is designed from the bump grid. The block assumes that the
+chip's bumps lie on a 50 um pitch for each rail, counted from the block's
+origin (its south-west die corner), with VDD bumps at (2.65 + 50i, 30.3 + 50j)
+um and VSS bumps at (27.65 + 50i, 5.3 + 50j) um. The two rails then form a
+checkerboard on a 25 um lattice centred on the die, with 12 VDD and 10 VSS
+bumps over the block. A VDD bump column lies over the order-store column, and
+bump rows lie over both level-table rows. Each bump column carries five M9
+straps of its rail and each bump row five M8 straps, 2.0 um wide (the
+layers' maximum width) at a 5 um pitch, so the middle straps cross on the
+bump. Sign-off feeds each rail at its bumps only.
+
+Sign-off adds the specification's macro power (1.6 mW for each 256x64 and
+1.0 mW for each 256x32, 12.4 mW for the ten) to the Liberty power of each
+macro, whose clock pin alone gives about 2.2 mW at 830 MHz. The macro power
+that is counted is therefore about three times the specification's, so the
+drop and power figures of sign-off are higher than the requirement asks for.
 
 9. Sizes and margins
 ====================
