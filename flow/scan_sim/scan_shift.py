@@ -28,7 +28,7 @@ class RunError(Exception):
     pass
 
 
-def run(step, command, log, timeout, cpu=None, env=None, expect=None):
+def run(step, command, log, timeout, cpu=None, env=None, expect=None, label="scan_shift"):
     if cpu is not None:
         command = ["taskset", "-c", str(cpu)] + command
     start = time.time()
@@ -52,7 +52,7 @@ def run(step, command, log, timeout, cpu=None, env=None, expect=None):
     if status != 0 or (expect is not None and expect not in text):
         tail = "\n".join(text.splitlines()[-15:])
         raise RunError(f"{step} failed with exit {status} (log {log}):\n{tail}")
-    print(f"scan_shift: {step} done in {time.time() - start:.0f} s", flush=True)
+    print(f"{label}: {step} done in {time.time() - start:.0f} s", flush=True)
 
 
 def main():
