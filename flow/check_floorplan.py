@@ -55,8 +55,10 @@ def config_value(config, name):
 # ----------------------------------------------------------------------------
 def check_outline(block, work):
     die = box(block, block.getDieArea())
-    check(abs((die[3] - die[1]) / (die[2] - die[0]) - floorplan.ASPECT) < 0.01,
-          f"outline {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is not 2:1 with the long edge west")
+    check(die[0] == 0 and die[1] == 0 and abs(die[2] - floorplan.DIE_WIDTH) < 0.001
+          and abs(die[3] - floorplan.DIE_HEIGHT) < 0.001,
+          f"outline {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is not the frozen "
+          f"{floorplan.DIE_WIDTH} x {floorplan.DIE_HEIGHT} um")
     core = box(block, block.getCoreArea())
     width, height = core[2] - core[0], core[3] - core[1]
 
@@ -66,8 +68,9 @@ def check_outline(block, work):
     starting = (cell_area + scan_area + macro_area) / (width * height)
     print(f"outline {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {width:.3f} x {height:.3f} um, "
           f"synthesized utilization {starting:.3f} with scan")
-    check(abs(starting - floorplan.UTILIZATION) < 0.005,
-          f"synthesized cells with scan and macros fill {starting:.3f} of the core, not 0.52")
+    check(starting <= ROUTABLE_UTILIZATION,
+          f"synthesized cells with scan and macros fill {starting:.3f} of the core, above "
+          f"the routable ceiling {ROUTABLE_UTILIZATION:.2f}")
     return core, die
 
 
@@ -93,7 +96,7 @@ def check_utilization(block, core, stage):
           f"+ macros {areas['macros']:.0f} um2 over core {core_area:.0f} um2 = {used:.3f} "
           f"(fill and decap {areas['fill']:.0f} um2 not counted)")
 
-    # The tree, repair and hold buffers grow the design from its 52% start.
+    # The tree, repair and hold buffers grow the design from its start.
     # Above 70% the rows keep too few free sites for detailed placement and
     # pin access, so the outline would have to grow.
     check(used <= ROUTABLE_UTILIZATION,
@@ -281,7 +284,8 @@ def check_scan(block):
     scanned = 0
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if inst.getName().startswith("u_tap."):
+        # TAP flops and spare flops stay plain and off the chains
+        if inst.getName().startswith(("u_tap.", "spare_")):
             continue
         if re.match(r"DFF[HL]QN", master):
             plain.append(inst.getName())

@@ -3,4 +3,5 @@
 # ============================================================================
 
 source $::env(STE_FLOW)/scan_stitch.tcl
+source $::env(STE_FLOW)/spares.tcl
 source $::env(STE_FLOW)/check_placed.tcl
