@@ -4,23 +4,28 @@
 
 SIGNOFF      = signoff run signoff/ste.toml -D flow=$(FLOW_WORK)
 PLACED_DB    = $(FLOW_RESULTS)/3_3_place_gp.odb
-FINAL_DB     = $(FLOW_RESULTS)/6_final.odb
+FINAL_DB     = $(ECO_RESULTS)/6_final.odb
 CHAIN_PLAN   = $(FLOW_RESULTS)/ste_scan_chains.json
 
-# the own checks read the same flow folder
+# the own checks and reports read the same flow folder
 SCAN_DB      = $(FINAL_DB)
 SCAN_CHAINS  = $(CHAIN_PLAN)
 CASE_RESULTS = $(FLOW_RESULTS)
 CASE_WORK    = $(FLOW_WORK)
+MACRO_DB     = $(PLACED_DB)
+PATHS_DB     = $(FINAL_DB)
+SIGNOFF_OUT  = build/signoff/ste
 
 .DEFAULT_GOAL := test
-.PHONY: test model-test bench mutants early signoff own-checks final-check bumps-check \
-        power-compare clean
+.PHONY: test model-test bench mutants early signoff own-checks run-report flow-vars final-check \
+        bumps-check power-compare clean
 
 include flow/flow.mk
 include flow/scan_sim.mk
 include flow/check_cases.mk
 include tb/reset_x.mk
+include flow/macro_cones.mk
+include flow/report.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -49,15 +54,27 @@ early: flow-global-place flow-check
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every result is rebuilt from the checkout. The project's own checks run
-# first, then the sign-off command, and the target fails if either failed.
-signoff: flow-final
+# Every result is rebuilt from the checkout, the ECO stage included. The
+# project's own checks run first, then the sign-off command, and the target
+# fails if either failed.
+signoff: flow-eco
 	$(MAKE) --no-print-directory -k own-checks; own_status=$$?; \
-	$(SIGNOFF) --out build/signoff/ste; signoff_status=$$?; \
-	echo "own checks: exit $$own_status; signoff: exit $$signoff_status"; \
-	test $$own_status -eq 0 -a $$signoff_status -eq 0
+	$(SIGNOFF) --out $(SIGNOFF_OUT); signoff_status=$$?; \
+	$(MAKE) --no-print-directory -k run-report; report_status=$$?; \
+	echo "own checks: exit $$own_status; signoff: exit $$signoff_status; run report: exit $$report_status"; \
+	test $$own_status -eq 0 -a $$signoff_status -eq 0 -a $$report_status -eq 0
 
-own-checks: bumps-check final-check scan-sim scan-sim-bad reset-x reset-x-bad check-cases
+own-checks: bumps-check final-check macro-cones macro-cones-cases scan-sim scan-sim-bad \
+            scan-capture scan-capture-bad reset-x reset-x-bad check-cases
+
+# worst paths from sign-off's parasitics, and the placed-design picture
+run-report: worst-paths picture-placed
+
+# macro-cones reads the Liberty list of the flow's variables
+macro-cones: flow-vars
+
+flow-vars:
+	$(ORFS) vars
 
 # chains, SLVT share, utilization, pins and macros of the routed database
 final-check:

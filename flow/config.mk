@@ -98,3 +98,10 @@ export STE_FLOW_SDC           = $(STE_FLOW)/ste_flow.sdc
 # Reports
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(STE_FLOW)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# flow/eco.tcl times the routed layout with sign-off's parasitics, and read
+# R05's sign-off hold (+1.4 ps) exactly, so its hold margin is small.
+export STE_ECO_HOLD_MARGIN = 5

@@ -44,6 +44,35 @@ flow-route: flow-cts
 flow-final: flow-route
 	$(ORFS) finish
 
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Sign-off extracts the routed layout, and flow/eco.tcl repairs it with those
+# parasitics into the ORFS variant eco, whose final report and GDS ORFS then
+# writes. The sign-off configuration reads the variant's final database, so
+# the extraction runs from a copy whose [files] point at the base variant.
+ECO_VARIANT    = eco
+ECO_RESULTS    = $(FLOW_WORK)/results/asap7/ste/$(ECO_VARIANT)
+ECO_OBJECTS    = $(FLOW_WORK)/objects/asap7/ste/$(ECO_VARIANT)
+ECO_LOGS       = $(FLOW_WORK)/logs/asap7/ste/$(ECO_VARIANT)
+ECO_CONFIG     = $(FLOW_WORK)/eco_input/ste.toml
+ECO_SIGNOFF   ?= build/signoff/$(notdir $(FLOW_WORK))-eco-input
+
+.PHONY: flow-eco
+
+flow-eco: flow-final
+	mkdir -p $(dir $(ECO_CONFIG)) $(ECO_LOGS)
+	sed -e '/^\[files\]/,/^\[/ s|/ste/$(ECO_VARIANT)/|/ste/base/|' signoff/ste.toml > $(ECO_CONFIG)
+	taskset -c $(FLOW_CPUS) signoff run $(ECO_CONFIG) -D flow=$(FLOW_WORK) -j $(FLOW_THREADS) \
+	  --only parasitics --out $(ECO_SIGNOFF)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) vars
+	. $(ECO_OBJECTS)/vars.sh && STE_ECO_INPUT=$(FLOW_RESULTS) STE_ECO_PARASITICS=$(ECO_SIGNOFF)/parasitics \
+	  taskset -c $(FLOW_CPUS) openroad -no_splash -threads $(FLOW_THREADS) -exit flow/eco.tcl \
+	  > $(ECO_LOGS)/6_eco.log 2>&1 || { tail -40 $(ECO_LOGS)/6_eco.log; exit 1; }
+	cat $(FLOW_WORK)/reports/asap7/ste/$(ECO_VARIANT)/6_eco.rpt
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
 # CHECK_STAGE is 3_3_place_gp in CI, 3_place after detailed placement. The
 # checks run side by side on the flow's CPUs, each with its output kept whole.
 CHECK_STAGE ?= 3_3_place_gp

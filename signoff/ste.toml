@@ -15,8 +15,8 @@ flow = "build/flow"
 # ----------------------------------------------------------------------------
 [files]
 synth = "$flow/results/asap7/ste/base/1_2_yosys.v"
-odb   = "$flow/results/asap7/ste/base/6_final.odb"
-gds   = "$flow/results/asap7/ste/base/6_final.gds"
+odb   = "$flow/results/asap7/ste/eco/6_final.odb"
+gds   = "$flow/results/asap7/ste/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
