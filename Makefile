@@ -54,12 +54,13 @@ early: flow-global-place flow-check
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every result is rebuilt from the checkout, the ECO stage included. The
+# Every result is rebuilt from the checkout, the ECO stage included, and
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
 # project's own checks run first, then the sign-off command, and the target
 # fails if either failed.
 signoff: flow-eco
 	$(MAKE) --no-print-directory -k own-checks; own_status=$$?; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT); signoff_status=$$?; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); signoff_status=$$?; \
 	$(MAKE) --no-print-directory -k run-report; report_status=$$?; \
 	echo "own checks: exit $$own_status; signoff: exit $$signoff_status; run report: exit $$report_status"; \
 	test $$own_status -eq 0 -a $$signoff_status -eq 0 -a $$report_status -eq 0
