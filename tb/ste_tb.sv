@@ -1705,6 +1705,14 @@ module ste_tb;
     mbist_window = 1'b0;
   endtask
 
+  // status bit order: buy level tables, sell level tables, order store
+  function automatic string macro_label(input int index);
+    int banks = (MACROS - 4) / 2;
+    if (index < banks) return $sformatf("u_buy_table[%0d]", index);
+    if (index < 2 * banks) return $sformatf("u_sell_table[%0d]", index - banks);
+    return $sformatf("u_order_store[%0d]", index - 2 * banks);
+  endfunction
+
   task automatic mbist_check_pass(input logic [STATUS_BITS-1:0] status, input int cycles);
     logic [3:0] ir;
     logic [63:0] d;
@@ -2570,6 +2578,8 @@ module ste_tb;
     mbist_check_pass(st, cycles_full);
     fig_mbist = cycles_full;
     $display("MBIST full run: %0d clk cycles, status %h", cycles_full, st);
+    for (int i = 0; i < MACROS; i++)
+      $display("MBIST macro %0d %s: pass %b, fail %b", i, macro_label(i), st[2 + i], st[MACROS + 2 + i]);
 
     // a request that does not rise starts nothing, with the engine in use meanwhile
     fork
