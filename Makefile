@@ -56,11 +56,13 @@ early: flow-global-place flow-check
 # ----------------------------------------------------------------------------
 # Every result is rebuilt from the checkout, the ECO stage included, and
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
-# project's own checks run first, then the sign-off command, and the target
-# fails if either failed.
+# project's own checks run beside the sign-off command, and the target fails
+# if either failed.
 signoff: flow-eco
-	$(MAKE) --no-print-directory -k own-checks; own_status=$$?; \
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory -k own-checks > build/signoff/own-checks.log 2>&1 & own_checks=$$!; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); signoff_status=$$?; \
+	wait $$own_checks; own_status=$$?; cat build/signoff/own-checks.log; \
 	$(MAKE) --no-print-directory -k run-report; report_status=$$?; \
 	echo "own checks: exit $$own_status; signoff: exit $$signoff_status; run report: exit $$report_status"; \
 	test $$own_status -eq 0 -a $$signoff_status -eq 0 -a $$report_status -eq 0
