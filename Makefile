@@ -26,6 +26,7 @@ include flow/check_cases.mk
 include tb/reset_x.mk
 include flow/macro_cones.mk
 include flow/report.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
