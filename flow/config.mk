@@ -77,9 +77,17 @@ export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY        = 0.62
 
 # Sign-off read hold 8.6 ps below the flow's repair target in run R05
-# (derate and extracted RC), so the flow repairs hold to 20 ps.
+# (derate and extracted RC), so the flow repairs hold to 20 ps. In run R06
+# sign-off read 5.7 ps of negative setup on capture paths into the wrapper
+# observe registers that the flow saw as met, so setup is repaired to 20 ps.
 export HOLD_SLACK_MARGIN    = 20
-export SETUP_SLACK_MARGIN   = 0
+export SETUP_SLACK_MARGIN   = 20
+
+# Sign-off read 0.368 ns of slew against the 0.32 ns limit on an 80-load
+# placement buffer net in run R06, so slew and load are repaired with 20%
+# to spare for the extracted wire.
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL = $(STE_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(STE_FLOW)/report_placed.tcl
 
@@ -104,4 +112,5 @@ export PRE_FINAL_REPORT_TCL = $(STE_FLOW)/layer_rc.tcl
 # ----------------------------------------------------------------------------
 # flow/eco.tcl times the routed layout with sign-off's parasitics, and read
 # R05's sign-off hold (+1.4 ps) exactly, so its hold margin is small.
-export STE_ECO_HOLD_MARGIN = 5
+export STE_ECO_HOLD_MARGIN  = 5
+export STE_ECO_SETUP_MARGIN = 5

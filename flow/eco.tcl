@@ -93,9 +93,14 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Hold is repaired on sign-off's own parasitics and derates here, so the
-# ECO needs a smaller margin than the flow, which repairs on estimates.
-set ::env(HOLD_SLACK_MARGIN) $::env(STE_ECO_HOLD_MARGIN)
+# Slew, load and timing are repaired on sign-off's own parasitics and
+# derates here, so the ECO needs smaller margins than the flow, which
+# repairs on estimates.
+set ::env(SLEW_MARGIN)        10
+set ::env(CAP_MARGIN)         10
+set ::env(SETUP_SLACK_MARGIN) $::env(STE_ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN)  $::env(STE_ECO_HOLD_MARGIN)
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -252,7 +257,7 @@ if {$changes} {
 # ----------------------------------------------------------------------------
 set report [open $reports/6_eco.rpt w]
 puts $report "ECO on $input/6_final.odb with $parasitics/SS.spef and FF.spef"
-puts $report "hold margin $::env(HOLD_SLACK_MARGIN) ps, setup margin $::env(SETUP_SLACK_MARGIN) ps"
+puts $report "hold margin $::env(HOLD_SLACK_MARGIN) ps, setup margin $::env(SETUP_SLACK_MARGIN) ps, slew and load margin 10%"
 puts $report ""
 puts $report [format "%-22s %6d" "changes" $changes]
 puts $report [format "%-22s %6d" "inserted cells" [llength $inserted]]
