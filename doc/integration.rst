@@ -1,0 +1,418 @@
+.. ==========================================================================
+.. integration.rst : placing sixteen ste copies in the chip
+.. ==========================================================================
+
+===============================
+Goosefish-STE integration notes
+===============================
+
+1. Block
+========
+
+``ste`` is a flat ASAP7 hard block with a die of 105.3 x 210.6 um, whose
+origin is its south-west corner. The chip places sixteen copies, one for each
+actively traded contract. Each copy abuts its gateway and its matcher on the
+long west edge and takes APB, TAP, scan, ``clk`` and ``rst_n`` on the south
+edge. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry the
+supply mesh.
+
+Figures marked R05 come from run R05 (RTL of commit 3412c5f), the last routed
+run. They are to be replaced by the figures of the closing run. Every other
+figure follows from the RTL, the constraints or the floorplan scripts.
+
+2. Pins
+=======
+
+2.1 West edge
+-------------
+
+The west edge carries the gateway and matcher interfaces on M4, in the order
+that was frozen with the outline (Goosefish-STE interface specification,
+section 3). The gateway pins fill the north half of the edge, above the die
+centre at y = 105.3 um, and the matcher pins the south half. Within each
+interface the order is valid, ready, then data from the most significant bit
+down. Each half spreads its pins evenly over the free M4 tracks at a mean
+pitch of about 0.5 um, and every pin is 0.192 um deep and 0.024 um wide. The pin positions at x = 0 are given
+in the following table, from north to south.
+
+=====  ========================  ===  =============  ============
+Order  Pins                      Dir  First y (um)   Last y (um)
+=====  ========================  ===  =============  ============
+1      ``gw_order_valid``        in   207.276
+2      ``gw_order_ready``        out  206.796
+3      ``gw_order_data[127:0]``  in   206.268        141.324
+4      ``gw_ack_valid``          out  140.796
+5      ``gw_ack_ready``          in   140.316
+6      ``gw_ack_data[63:0]``     out  139.788        107.580
+7      ``mt_print_valid``        in   103.020
+8      ``mt_print_ready``        out  102.540
+9      ``mt_print_data[63:0]``   in   102.012        69.948
+10     ``mt_elect_valid``        out  69.468
+11     ``mt_elect_ready``        in   68.940
+12     ``mt_elect_data[127:0]``  out  68.412         3.804
+13     ``mt_halt``               out  3.324
+=====  ========================  ===  =============  ============
+
+The insert unit is placed behind the gateway pins, and the election unit and
+cascade control behind the matcher pins (Goosefish-STE specification, section
+8.2). A neighbour that presents its pins in the same order therefore connects
+with straight wires across the abutment.
+
+2.2 South edge
+--------------
+
+The south edge carries the other 115 pins on M5 at a 0.24 um pitch, 0.024 um
+wide and 0.192 um deep. The pins skip the spans in front of the sell level
+tables, with 2 um kept clear on each side. For that reason ``apb_prdata[2:0]``
+lie east of ``sell_table[0]``, and ``clk`` and ``rst_n`` lie in the pin channel
+west of ``sell_table[1]``, because that table covers the edge centre at
+52.65 um. The positions at y = 0 are given in the following table, from west to
+east.
+
+========================  ===  =============  ============
+Pins                      Dir  First x (um)   Last x (um)
+========================  ===  =============  ============
+``pclk``                  in   3.084
+``presetn``               in   3.324
+``apb_psel``              in   3.564
+``apb_penable``           in   3.804
+``apb_pwrite``            in   4.044
+``apb_paddr[11:0]``       in   4.284          7.260
+``apb_pwdata[31:0]``      in   7.500          14.988
+``apb_prdata[31:3]``      out  15.228         21.948
+``apb_prdata[2:0]``       out  34.524         35.052
+``apb_pready``            out  35.292
+``apb_pslverr``           out  35.532
+``tck``                   in   35.772
+``trst_n``                in   36.012
+``tap_tms``               in   36.252
+``tap_tdi``               in   36.540
+``tap_tdo``               out  36.780
+``clk``                   in   45.372
+``rst_n``                 in   45.612
+``scan_en``               in   66.348
+``scan_in[11:0]``         in   66.588         69.228
+``scan_out[11:0]``        out  69.468         72.108
+========================  ===  =============  ============
+
+3. Supply
+=========
+
+3.1 Bump grid
+-------------
+
+The top grid of the block is designed from the chip's bump grid. The block
+assumes that the bumps of each rail lie on a 50 um pitch in x and y, counted
+from its origin, with VDD bumps at (2.65 + 50i, 30.3 + 50j) um and VSS bumps
+at (27.65 + 50i, 5.3 + 50j) um. The two rails then form a checkerboard on a
+25 um lattice centred on the die. The bumps that land on the block are given
+in the following table.
+
+======  ======================  ====================================  =====
+Rail    Columns x (um)          Rows y (um)                           Bumps
+======  ======================  ====================================  =====
+VDD     2.65, 52.65, 102.65     30.3, 80.3, 130.3, 180.3              12
+VSS     27.65, 77.65            5.3, 55.3, 105.3, 155.3, 205.3        10
+======  ======================  ====================================  =====
+
+The pattern is symmetric about the die centre (52.65, 105.3 um), so a copy
+placed in R0, MX, MY or R180 sees the same bump positions from its own
+south-west corner. Because each rail repeats every 50 um, copies that share
+one uniform bump array must have origins that differ by multiples of 50 um in
+x and in y. Copies abutted at the die pitch of 105.3 um do not meet this, so
+the chip must either space the copies on a multiple of 50 um or give each copy
+a bump map of its own at the positions above.
+
+3.2 Supply pins
+---------------
+
+The supply pins are the M9 straps of VDD and VSS. Each bump column carries a
+bus of five M9 straps of its rail, 2.0 um wide at a 5 um pitch with the middle
+strap on the bump, and each bump row a bus of five M8 straps laid out the same
+way. The middle straps of a bus cross on the bump. The grid was designed for
+bumps on those crossings, and sign-off feeds each rail at its bumps only. The
+buses repeat every 50 um from the core edge and stop at the core (x from 1.08
+to 104.22 um), so the two edge buses of VDD keep three straps each. The M9
+straps run the height of the core and are placed as given in the following
+table.
+
+======  =========================================================================
+Rail    M9 strap centres x (um)
+======  =========================================================================
+VDD     2.65, 7.65, 12.65, 42.65, 47.65, 52.65, 57.65, 62.65, 92.65, 97.65, 102.65
+VSS     17.65, 22.65, 27.65, 32.65, 37.65, 67.65, 72.65, 77.65, 82.65, 87.65
+======  =========================================================================
+
+The M8 straps of VDD lie at y = 20.3 to 40.3 um and every 50 um above, and
+those of VSS at 5.3 to 15.3 um and at 45.3 to 65.3 um and every 50 um above,
+up to the top of the core.
+
+3.3 Static IR drop
+------------------
+
+The requirement limits the static drop to 3% of 0.7 V on each rail at 1.25
+times the power of the workload, which is the MBIST run or the sustained
+cascade, whichever draws more. Sign-off measures the block's drop from its own
+bumps to its cells, at the workload's power, against 3% / 1.25 = 2.4%. The
+drop in the package, the bumps and the chip grid above them adds to the
+block's drop, so it must fit in what the block leaves of 3% at 1.25 times the
+workload's power. At the block's limit nothing is left, so the chip's share is
+only the block's margin below 2.4%.
+
+The shares in run R05 are given in the following table. R05 was built with
+the earlier top grid (M8 and M9 at a 25 um pitch, VDD bumps on alternate M9
+straps), not the grid of section 3.1.
+
+======  ==========================  =======================  ===========================
+Rail    Block drop at the workload  Block drop at 1.25x      Left for package and chip
+======  ==========================  =======================  ===========================
+VDD     2.65% (18.6 mV)             3.32%                    none (0.32% over)
+VSS     2.30% (16.1 mV)             2.87%                    0.13% (0.9 mV)
+======  ==========================  =======================  ===========================
+
+Sign-off adds the specification's macro power to the Liberty power of each
+macro, so it counts about three times the macro power of the specification
+(Goosefish-STE specification, section 8.3). The workload of R05 draws
+48.21 mW, of which 36.23 mW is macro power, so the drop above overstates the
+drop at the specification's power.
+
+3.4 Leakage and SLVT share
+--------------------------
+
+SLVT cells are limited to 25% of the cells, because the sixteen copies share
+the chip's leakage budget. The share and the leakage at the typical corner are
+given in the following table. The leakage is summed from the instance table of
+sign-off's power analysis, and the macro figure rests on the typical-only
+SRAM view, so it is an estimate. Leakage at the slow and fast corners was not
+reported.
+
+=====================================  ======================  ======================
+Figure                                 One copy                Sixteen copies
+=====================================  ======================  ======================
+SLVT cells                             223 of 52,756 (0.42%)   3,568
+Standard-cell leakage, typical corner  0.07 mW                 1.1 mW
+Macro leakage, typical view            1.29 mW                 20.6 mW
+=====================================  ======================  ======================
+
+All figures in this table are from R05.
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The three clocks enter on south-edge pins and are asynchronous to each other
+in functional mode. They are listed in the following table.
+
+=========  ============  =========  =================================================
+Clock      Frequency     Period     Source and use
+=========  ============  =========  =================================================
+``clk``    830.08 MHz    1,205 ps   chip clock tree, the 53.125 Gb/s lane rate
+                                    divided by 64, shared with the gateway and the
+                                    matcher, also the scan and MBIST clock
+``pclk``   100 MHz       10 ns      APB clock, unused in scan shift and capture
+``tck``    25 MHz        40 ns      TAP clock, shared by all copies
+=========  ============  =========  =================================================
+
+The block was signed off with a clock uncertainty of 36 ps for setup and 8 ps
+for hold, a derate of 5% on cells and nets, and 10% on the macros, which have
+a typical view only. Its port registers are clocked within 60 ps of the mean
+clock arrival (11.2 ps in R05), and the clock-pin slew inside the block is at
+most 60 ps (47.6 ps at the typical corner in R05).
+
+4.2 Resets
+----------
+
+Each domain has its own active-low reset pin. The minimum lengths are given in
+the following table. Their derivation and the effect of each reset are given
+in the Goosefish-STE interface specification, section 2.2.
+
+===========  ====================  ============================  ==================
+Reset        Minimum low time      Clock that must run           Synchronizer
+===========  ====================  ============================  ==================
+``rst_n``    4 ``clk`` cycles      ``clk``                       two stages on clk
+             (4.82 ns)
+``presetn``  4 ``pclk`` cycles     ``pclk`` (``clk`` in scan     two stages on the
+             (40 ns)               shift and capture)            pclk tree
+``trst_n``   1 ``tck`` cycle       none, asynchronous            none
+             (40 ns)
+===========  ====================  ============================  ==================
+
+The resets can be asserted in any combination and order, and each is timed
+only as a bound of 1,205 ps from its pin into the block, with no hold check.
+The chip must observe the following rules.
+
+* ``clk`` must run while ``rst_n`` is low and ``pclk`` while ``presetn`` is
+  low, because both resets act synchronously after their synchronizers.
+* ``trst_n`` must be asserted at power-up, and can be held low in mission mode.
+  Only ``trst_n`` clears ``SCAN_MODE`` and the MBIST request, and a
+  ``SCAN_MODE`` left set would feed the APB logic from ``clk`` and replace the
+  SRAM read data.
+* ``tap_tms`` must be high while ``trst_n`` rises, as IEEE 1149.1 requires, so
+  the TAP stays in Test-Logic-Reset whichever ``tck`` edge sees the release.
+  The block's constraints rely on this.
+* After an MBIST run every register is at its reset value, so the
+  configuration must be written again over APB.
+
+5. Port timing
+==============
+
+5.1 Budgets
+-----------
+
+Every input is captured in a flip-flop and every output is driven by one, so
+each port path inside the block is one register from the pin. The budgets in
+the following table are the external share of the period. Each delay is
+counted at the pin from the mean arrival of the clock at the block's
+registers, and every minimum delay is 0. In the block's sign-off every input
+was driven by a ``BUFx2_ASAP7_75t_L`` and every output carried the load given.
+
+=======  ===  ==============================================  ======  ==========  ======
+Group    Dir  Ports                                           Clock   Max delay   Load
+=======  ===  ==============================================  ======  ==========  ======
+Gateway  in   ``gw_order_valid``, ``gw_order_data``,          clk     603 ps
+              ``gw_ack_ready``
+Gateway  out  ``gw_order_ready``, ``gw_ack_valid``,           clk     542 ps      4 fF
+              ``gw_ack_data``
+Matcher  in   ``mt_print_valid``, ``mt_print_data``,          clk     482 ps
+              ``mt_elect_ready``
+Matcher  out  ``mt_print_ready``, ``mt_elect_valid``,         clk     482 ps      4 fF
+              ``mt_elect_data``, ``mt_halt``
+APB      in   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,  pclk    4,500 ps
+              ``apb_paddr``, ``apb_pwdata``
+APB      out  ``apb_prdata``, ``apb_pready``,                 pclk    4,500 ps    10 fF
+              ``apb_pslverr``
+TAP      in   ``tap_tms``, ``tap_tdi``                        tck     18 ns
+TAP      out  ``tap_tdo``                                     tck     18 ns       10 fF
+Scan     in   ``scan_en``, ``scan_in``                        clk     45% of T
+Scan     out  ``scan_out``                                    clk     45% of T    10 fF
+=======  ===  ==============================================  ======  ==========  ======
+
+The APB, TAP and scan budgets are 45% of the period T of their clock. The scan
+budget is therefore 542 ps at 1,205 ps and 4,500 ps in scan shift, and in
+shift and capture the APB ports are timed against ``clk`` in the same way.
+``tap_tdo`` changes on the falling ``tck`` edge.
+
+5.2 Gateway and matcher
+-----------------------
+
+The block assumes the following of its two neighbours.
+
+* Each interface runs from a register in one block to a register in the
+  other, on ``clk`` from the same tree. The neighbour's boundary registers are
+  clocked at the block's mean clock arrival, within the budgets of section 5.1.
+* The gateway's inputs settle within 603 ps of the clock edge at the pin, and
+  the gateway captures the block's outputs with at most 542 ps of wire and
+  setup. The matcher uses at most 482 ps in each direction.
+* Both hold valid and data until ready is seen, as the Goosefish-STE interface
+  specification, section 3, defines a transfer. Ready outputs are low during
+  a reset and for the whole of an MBIST run, about 6.2 us.
+* The matcher's round trip, from an accepted election to the print that it
+  causes arriving at the block, is shorter than ``QUIET_CYCLES`` (64 ``clk``
+  cycles after reset). Otherwise a cascade closes between round trips, and its
+  band reference and count start again (Goosefish-STE specification,
+  section 5.4).
+* MBIST is started only while the gateway and the matcher are idle or in test,
+  because the run resets the engine and discards the work in it.
+
+5.3 Liberty models
+------------------
+
+The Liberty timing models of the block are written for the functional mode
+only, at the slow, typical and fast corners. Their use is given in the
+following table.
+
+========  =================  ==================================================
+Model     Cell libraries     Used at the chip for
+========  =================  ==================================================
+slow      SS                 setup of the paths to and from the block's pins
+typical   TT                 nominal timing
+fast      FF                 hold of the paths to and from the block's pins
+========  =================  ==================================================
+
+The following rules apply to every model.
+
+* A model is used only at the corner at which it was written, with the chip's
+  own libraries of that corner.
+* The models are written from constraints without a driving cell, so the
+  clock pin has none and its latency starts at the pin. The chip times ``clk``
+  with the real driver of its own tree, and that driver is counted once. The
+  block's own sign-off assumed a ``BUFx2_ASAP7_75t_L`` on every input.
+* The SRAM macros have a typical view only, which the slow and fast models use
+  as well. No port arc passes through a macro, because every port is one
+  register from the pin, so the arcs at the pins do not depend on that view.
+  Internal paths through a macro are estimates at every corner.
+* Scan shift, capture and MBIST are not in the models. The chip times the scan
+  pins and ``scan_en`` in those modes from the budgets of section 5.1, and the
+  block's own sign-off covers its inside in all four modes. The TAP pins are
+  in the functional mode and therefore in the models.
+* Hold margin is small. In R05 the worst hold slack of the block
+  was +1.4 ps at the fast corner, and flat timing at a top level has read a
+  block's hold 4 to 6 ps worse than the block alone. The worst setup slack in
+  R05 was +73.3 ps at the slow corner.
+
+6. Test integration of sixteen copies
+=====================================
+
+6.1 TAP chain
+-------------
+
+The sixteen TAPs are chained as IEEE 1149.1 allows. ``tck``, ``tap_tms`` and
+``trst_n`` are shared by all copies, and ``tap_tdo`` of each copy drives
+``tap_tdi`` of the next. Bits for the copy nearest the chip's TDO are shifted
+in first and come out first. The register lengths seen through the chain are
+given in the following table.
+
+=======================================  ======================================
+Access                                   Length through the chain
+=======================================  ======================================
+Instruction register                     64 bits (16 x 4)
+One copy addressed, 15 in ``BYPASS``     15 bits plus the addressed register
+``SCAN_MODE`` in every copy              16 bits
+``MBIST_RUN`` in every copy              32 bits
+``MBIST_STATUS`` in every copy           352 bits (16 x 22)
+``IDCODE`` in every copy                 512 bits
+=======================================  ======================================
+
+Every copy captures 0001 in its instruction register and has the same
+IDCODE (32'h15E7_0001), so an instruction scan or an IDCODE read checks the
+chain, but a copy is identified only by its position in it. The path from
+``tap_tdo`` of one copy to ``tap_tdi`` of the next starts at the falling
+``tck`` edge, so it has half a ``tck`` period (20 ns) less the ``tck`` skew
+between the two copies. The chip times it with the Liberty models.
+
+6.2 Scan
+--------
+
+The sixteen copies have 16 x 12 = 192 chains. In R05 each chain holds 454 to
+456 flip-flops, so a load at 100 MHz takes 4.56 us. The SRAM observe registers
+were added after R05 and put 448 more flip-flops into the chains (6 x 32 + 4 x
+64), so the closing run's chains will be longer. Bringing every chain out
+needs 192 scan inputs and 192 scan outputs. Because the copies are identical,
+the chip can also feed the same 12 scan inputs to several copies, provided that
+each copy's outputs are still observed on their own pins or through a
+compactor of the chip. If the chip joins chains of different copies into one,
+it must place a lockup latch at each join, because the copies sit on different
+branches of the ``clk`` tree.
+
+``SCAN_MODE`` must be set in every copy whose chains are shifted, and
+``scan_en`` can be shared. The chip's clock source must give the block's
+``clk`` pin the shift clock and the two at-speed capture pulses, because the
+block has no clock controller of its own. The sequences, pin states and chains
+are given in the Goosefish-STE test protocol, section 2.
+
+6.3 MBIST
+---------
+
+MBIST can be started in one copy with the other fifteen in ``BYPASS``, or in
+all copies at once by loading ``MBIST_RUN`` in every instruction register and
+setting the run request of each copy in one data scan. The copies then start
+within a ``clk`` cycle or two of each other, at the synchronized edge of their
+own request. A read of all sixteen status registers takes 352 ``tck`` cycles (14 us), which
+is longer than the run itself, so a broadcast run is best read once after a
+fixed wait. A wait of 20,000 ``clk`` cycles (24.1 us) covers the bound of the
+specification. A broadcast run draws sixteen times the workload of one copy
+(48.21 mW each in R05, 771 mW in all), which the chip's supply must carry, or
+the copies are started in groups. The sequences and the status bits are given
+in the Goosefish-STE test protocol, section 3.

@@ -1,0 +1,422 @@
+.. ==========================================================================
+.. test_protocol.rst : scan and MBIST protocols of ste
+.. ==========================================================================
+
+=============================
+Goosefish-STE test protocol
+=============================
+
+1. Test access
+==============
+
+Production test reaches the block through its IEEE 1149.1 TAP and twelve scan
+chains. The TAP selects scan mode, starts MBIST and reads its status, with the
+instructions of the Goosefish-STE interface specification, section 7.1. The
+TAP's own flip-flops are clocked by ``tck`` and are in no chain, so the test
+mode that the TAP sets holds through every scan pattern.
+
+Instructions and data registers are shifted least significant bit first.
+``tap_tms`` and ``tap_tdi`` are sampled on the rising ``tck`` edge and must
+change no earlier than that edge and settle within 18 ns of it. ``tap_tdo``
+changes on the falling edge and is valid from 22 ns after a rising edge until
+the next falling edge, so it is strobed at or just before the next rising
+edge. The TAP operations used below, each from Run-Test/Idle back to
+Run-Test/Idle, are given in the following table.
+
+=================  ==============================  ============================  ==========
+Operation          TMS, one bit per ``tck``        TDI                           Cycles
+=================  ==============================  ============================  ==========
+Reset by TMS       1 1 1 1 1 0                     any                           6
+Instruction scan   1 1 0 0, then 0 0 0 1,          code bits 0 to 3 in the four  10
+                   then 1 0                        shift cycles
+Data scan, n bits  1 0 0, then n - 1 zeros and     data bits 0 to n - 1 in the   n + 5
+                   a 1, then 1 0                   n shift cycles
+=================  ==============================  ============================  ==========
+
+The instruction register captures 0001, so the first four ``tap_tdo`` bits of
+an instruction scan read 1, 0, 0, 0. The codes used below are shifted in as
+given in the following table.
+
+================  ====  ================  =======
+Instruction       Code  TDI, bit 0 first  DR bits
+================  ====  ================  =======
+``IDCODE``        0x1   1 0 0 0           32
+``SCAN_MODE``     0x2   0 1 0 0           1
+``MBIST_RUN``     0x3   1 1 0 0           2
+``MBIST_STATUS``  0x4   0 0 1 0           22
+``BYPASS``        0xF   1 1 1 1           1
+================  ====  ================  =======
+
+2. Scan
+=======
+
+2.1 Entering scan mode
+----------------------
+
+Scan mode is selected through the TAP by the steps given in the following
+table. They are those of the scan shift and capture simulations.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Hold ``trst_n``, ``rst_n`` and ``presetn`` low with ``tap_tms`` high and
+      ``clk`` and ``pclk`` running, for at least 1 ``tck``, 4 ``clk`` and
+      4 ``pclk`` cycles.
+2     Release ``trst_n`` with ``tap_tms`` high, then ``rst_n`` and ``presetn``.
+3     Reset by TMS, which leaves the TAP in Run-Test/Idle.
+4     Data scan of 32 bits, which reads ``IDCODE`` as 32'h15E7_0001.
+5     Instruction scan of ``SCAN_MODE`` (0x2).
+6     Data scan of 1 bit with TDI 1. ``SCAN_MODE`` is set at Update-DR, and the
+      ``pclk`` tree is fed from ``clk`` from then on.
+7     Data scan of 1 bit with TDI 1, which reads back 1.
+8     Stop ``tck`` low with ``tap_tms`` low. The TAP stays in Run-Test/Idle and
+      holds ``SCAN_MODE`` for the whole test.
+====  ==========================================================================
+
+To leave scan mode, ``trst_n`` is pulsed low, which clears ``SCAN_MODE``, and
+``rst_n`` and ``presetn`` are then applied with their clocks running, because
+the chains leave every flip-flop in an arbitrary state. The ``pclk`` clock mux
+is not glitch-free, so the APB logic must be reset after ``SCAN_MODE`` is
+cleared.
+
+2.2 Pin states
+--------------
+
+The state of every pin in shift and in capture is given in the following
+table.
+
+=========================================  ================================  ==================================
+Pin                                        Shift                             Capture
+=========================================  ================================  ==================================
+``clk``                                    10 ns period, 50% duty            two rising edges 1,205 ps apart
+                                                                             (section 2.3)
+``scan_en``                                1                                 0
+``scan_in[11:0]``                          pattern bits                      held
+``scan_out[11:0]``                         strobed once per shift cycle      not strobed
+``rst_n``, ``presetn``                     1                                 1
+``trst_n``                                 1                                 1
+``tck``                                    held low                          held low
+``tap_tms``                                0                                 0
+``tap_tdi``                                0                                 0
+``pclk``                                   any, ignored by the clock mux     any, ignored by the clock mux
+Gateway, matcher and APB inputs            held at the pattern's values      held at the pattern's values
+Gateway, matcher, APB and TAP outputs      not strobed                       not strobed
+=========================================  ================================  ==================================
+
+The reset synchronizers are scan cells, so the core and APB resets come from
+the chains while the reset pins stay high. Every functional output is driven
+by a scanned flip-flop, so nothing needs to be strobed at the functional
+outputs. The inputs must not change between the launch and capture edges.
+
+2.3 Shift and capture sequence
+------------------------------
+
+One pattern runs as given in the following table. The unload of a pattern is
+overlapped with the load of the next.
+
+====  =========================================================================
+Step  Action
+====  =========================================================================
+1     Load. With ``scan_en`` high, apply L rising ``clk`` edges at 100 MHz,
+      where L is the length of the longest chain. ``scan_in`` changes no
+      earlier than each rising edge and settles within 4.5 ns of it.
+      ``scan_out`` is strobed from 5.5 ns after a rising edge up to the next.
+2     Hold ``clk`` low and set ``scan_en`` low, at least 10 ns before the next
+      ``clk`` edge.
+3     Launch. One rising ``clk`` edge.
+4     Capture. One rising ``clk`` edge 1,205 ps after the launch edge, with
+      ``clk`` high for 602 ps and low for 603 ps between them.
+5     Hold ``clk`` low and set ``scan_en`` high, at least 10 ns before the next
+      ``clk`` edge.
+6     Unload. ``scan_out`` shows the last flip-flop of each chain before the
+      first shift edge, and one further flip-flop after each edge.
+====  =========================================================================
+
+Sign-off holds ``scan_en`` constant in each mode by case analysis, so its
+settling time is not checked. The 10 ns before and after the capture pulses
+is the protocol's allowance for it.
+
+2.4 Chains
+----------
+
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run R05
+are given in the following table, with the clock branches in order from
+``scan_in``. The branch ``mbist_clk`` is the gated clock of the MBIST
+controller and the collars, and ``pclk_tree`` is the output of the ``pclk``
+clock mux.
+
+=====  ======  ===============  ==============================================================
+Chain  Flops   Lockup latches   Clock branches from ``scan_in``
+=====  ======  ===============  ==============================================================
+0      455     0                ``clk``
+1      454     1                ``mbist_clk`` (flops 1 to 82), latch, ``clk`` (83 to 454)
+2      456     0                ``clk``
+3      455     0                ``clk``
+4      455     0                ``clk``
+5      455     0                ``clk``
+6      455     0                ``clk``
+7      455     0                ``clk``
+8      456     0                ``clk``
+9      456     1                ``pclk_tree`` (flops 1 to 86), latch, ``clk`` (87 to 456)
+10     456     0                ``clk``
+11     456     0                ``clk``
+=====  ======  ===============  ==============================================================
+
+R05 holds 5,464 scanned flip-flops and 2 lockup latches. Each latch is a
+``DLLx1``, clocked by the branch before it and transparent while that clock is
+low, and is placed at the first ``clk`` flip-flop after it (``u_mbist.start``
+in chain 1 and ``u_apb.u_clk_sync.meta`` in chain 9). The SRAM observe
+registers, added after R05, put 448 more flip-flops into the chains, so the
+closing run's lengths replace those of the table.
+
+The chains are stitched from the ``QN`` output of each flip-flop, so the data
+is inverted at every flip-flop. A bit leaves a chain of odd length inverted
+and a chain of even length as it entered. A flush pattern (0011 repeated)
+shifted through every chain checks this before the other patterns.
+
+2.5 Unknown values in capture
+-----------------------------
+
+The SRAM macros are in no chain, so their read data would be unknown in the
+capture cycle. In test mode each SRAM wrapper replaces the read data with its
+observe register, which is scanned (Goosefish-STE specification, section 7.2).
+The sources of unknown or held values in capture, and how each is bounded, are
+given in the following table.
+
+=================================  =========================================  ==========================================
+Source                             Value in capture                           Bound
+=================================  =========================================  ==========================================
+SRAM read data                     the observe register of the wrapper        loaded from the chains, so known
+SRAM contents                      unknown, because the macros are written    never read in test mode, since the read
+                                   while the chains shift                     mux selects the observe register
+TAP registers on ``tck``           constant from the steps of section 2.1     ``tck`` is held, and the pattern generator
+                                                                              takes test mode as 1 and the MBIST request
+                                                                              and background select as last written
+``mbist_clk`` branch               clocked only when its enable is 1          the enable is loaded from the chains
+Spare flip-flops (after            not in a chain, D tied low                 low after the first ``clk`` edge, and
+placement)                                                                    they drive nothing
+Functional inputs                  held by the tester                         part of the pattern
+=================================  =========================================  ==========================================
+
+The only cells that scan cannot reach lie between the observe register's tap
+and the macro pins, mostly placement buffers on the macro input nets, and the
+macro leg of each read mux. Their share is given in the Goosefish-STE
+specification, section 7.2. MBIST exercises them, because it writes and reads
+every word of every macro through the collar and the read mux.
+
+2.6 Fault models and patterns
+-----------------------------
+
+The scan modes serve the stuck-at and transition fault models (Fault Models,
+Principles and Mechanisms, and Chapter 4, Fault Models and Test Principles,
+sections 4.1 and 4.2). Their use is given in the following table.
+
+==========================  ======================================  ============================================
+Mode                        Fault model                             Pattern
+==========================  ======================================  ============================================
+Shift                       chain integrity                         flush pattern through every chain
+Capture, launch-on-capture  transition, slow to rise and slow       load, launch edge, capture edge 1,205 ps
+                            to fall                                 later, unload
+Capture                     stuck-at 0 and stuck-at 1               the same sequence
+==========================  ======================================  ============================================
+
+A transition pattern needs its two vectors applied back to back (Chapter 4,
+section 4.2). The launch edge applies the second vector from the state loaded
+by the chains, and the capture edge samples it one ``clk`` period later.
+Bridging faults are not a target, because their fault list comes from the
+layout.
+
+No pattern generator is installed on the project's build machine, so no ATPG
+pattern set and no fault coverage figure (Chapter 4, section 4.3) are handed
+over. A pattern set is generated from the final netlist with the pin states
+of section 2.2, the sequence of section 2.3 and the constants of section 2.5.
+
+2.7 Simulation and timing
+-------------------------
+
+The scan shift simulation (``make scan-sim``) set ``SCAN_MODE`` by the steps of
+section 2.1 and shifted a pseudo-random stream through all twelve chains of
+the routed netlist of R05. Every chain measured its planned length. It ran
+without delays, so it shows connectivity, order and polarity, and the shift
+timing rests on sign-off's shift mode. The scan capture simulation
+(``make scan-capture``) loads the chains, applies one capture edge and unloads
+them, and checks every flip-flop and the inputs of every wrapper. R05 predates
+the observe registers, so its capture result comes with the closing run. The
+two-edge sequence of section 2.3 has not been simulated.
+
+In R05, sign-off passed the shift and capture modes at the slow, typical and
+fast corners. The worst setup slack in capture was +73.3 ps at the slow
+corner, and the worst hold slack in both modes +1.4 ps at the fast corner.
+
+3. MBIST
+========
+
+3.1 Algorithm
+-------------
+
+MBIST runs March C- on all ten macros in parallel, at speed on ``clk``. Each
+element visits every word in the order given and performs its operations on
+the word before it moves on. A 0 stands for the background word and a 1 for
+its inverse. The elements are given in the following table.
+
+=======  ==========  ==========  ======
+Element  Order       Operations  Cycles
+=======  ==========  ==========  ======
+M0       ascending   w0          256
+M1       ascending   r0, w1      512
+M2       ascending   r1, w0      512
+M3       descending  r0, w1      512
+M4       descending  r1, w0      512
+M5       ascending   r0          256
+=======  ==========  ==========  ======
+
+One pass takes 2,560 cycles. The march runs first with the solid background
+and then with the checkerboard background, unless bit 1 of the ``MBIST_RUN``
+register is set. The backgrounds are given in the following table.
+
+============  ==============================================================
+Background    Background word
+============  ==============================================================
+Solid         all zeros
+Checkerboard  0x5555... (bit 0 set, alternate bits) at even addresses, and
+              its inverse at odd addresses
+============  ==============================================================
+
+The checkerboard is logical, by bit index and address bit 0. The kit's macro
+abstract does not give the physical order of bits and rows, so it is not known
+whether logical neighbours are physical neighbours.
+
+The fault classes that March C- covers are given in the following table. The
+stuck-at model applies to memory address decoders as well as to logic, and
+transition faults are defined in the same way as for logic (Chapter 4, Fault
+Models and Test Principles, sections 4.1 and 4.2).
+
+=================================  ===========================================================
+Fault class                        Detected because
+=================================  ===========================================================
+Cell stuck-at 0 or 1               every cell is read as 0 (M1, M3, M5) and as 1 (M2, M4)
+Transition, up or down             every cell is written from 0 to 1 (M1, M3) and read as 1
+                                   later (M2, M4), and from 1 to 0 (M2, M4) and read as 0
+                                   (M3, M5)
+Address decoder                    each element reads the value that the previous one left
+                                   before it writes the inverse, in both address orders, so
+                                   an address that reaches no cell, several cells or the cell
+                                   of another address reads a wrong value
+Coupling between cells, unlinked   a transition in each cell is followed by reads of the cells
+(inversion, idempotent, state)     above and below it, in both address orders
+=================================  ===========================================================
+
+3.2 Starting a run
+------------------
+
+The run needs ``SCAN_MODE`` clear, the core out of reset and ``clk`` running.
+With ``SCAN_MODE`` set, the read data comes from the observe registers and
+every macro fails. The steps from reset to start are given in the following
+table.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Hold ``trst_n`` low for at least 1 ``tck`` cycle with ``tap_tms`` high,
+      and ``rst_n`` low for at least 4 ``clk`` cycles with ``clk`` running.
+      Release both. This clears ``SCAN_MODE`` and the run request.
+2     Reset by TMS, which leaves the TAP in Run-Test/Idle.
+3     Instruction scan of ``MBIST_RUN`` (0x3).
+4     Data scan of 2 bits with TDI 1 then 0. Bit 0 is the run request and bit
+      1 selects the solid background only. The request rises at Update-DR.
+5     Instruction scan of ``MBIST_STATUS`` (0x4).
+====  ==========================================================================
+
+The request crosses into ``clk`` through a two-stage synchronizer, and the
+run starts on its synchronized rising edge. From then on the functional core
+is held in reset and every gateway, matcher and APB port is not ready. After
+done, the engine restarts with empty ladders, a full free map and every
+register at its reset value.
+
+A new run needs the request to fall and rise again, so ``MBIST_RUN`` is
+written with 00 after done and before the next start. A rising request during
+a run restarts it, so the request is not written while a run lasts.
+
+3.3 Status
+----------
+
+Each Capture-DR of ``MBIST_STATUS`` loads the status anew. The status is
+polled with data scans until bit 1 (done) reads 1. A poll can shift only bits
+0 and 1 and leave through Exit1-DR, because the register is capture only. When
+done reads 1, one full 22-bit scan reads the result. The bits are given in the
+following table, as ``rtl/ste_tap.sv`` captures them.
+
+=======  ============  ==============================================================
+Bits     Field         Content
+=======  ============  ==============================================================
+0        busy          1 while the run lasts, through a synchronizer
+1        done          1 from the end of the run until the next start or ``rst_n``
+11:2     pass[9:0]     pass bit of macros 0 to 9, valid when done is 1, else 0
+21:12    fail[9:0]     fail bit of macros 0 to 9, valid when done is 1, else 0
+=======  ============  ==============================================================
+
+Done is loaded in the TAP together with the pass and fail bits, so a capture
+never shows done before the bits that it qualifies. At done, pass and fail are
+complements for every macro. A run in which every macro passed reads 0x000FFE.
+A ``trst_n`` pulse after done leaves the status readable, and ``rst_n``
+clears it. The macros and their bits are given in the following table, with
+the origin of each macro in the block.
+
+=====  ============================================  ===================  ====  ====  ===============
+Macro  Instance                                      Master               Pass  Fail  Origin (um)
+=====  ============================================  ===================  ====  ====  ===============
+0      ``u_engine.u_buy_table[0].u_sram.u_macro``    ``fakeram7_256x32``  2     12    24.138, 167.520
+1      ``u_engine.u_buy_table[1].u_sram.u_macro``    ``fakeram7_256x32``  3     13    47.618, 167.520
+2      ``u_engine.u_buy_table[2].u_sram.u_macro``    ``fakeram7_256x32``  4     14    55.978, 167.520
+3      ``u_engine.u_sell_table[0].u_sram.u_macro``   ``fakeram7_256x32``  5     15    24.138, 1.080
+4      ``u_engine.u_sell_table[1].u_sram.u_macro``   ``fakeram7_256x32``  6     16    47.618, 1.080
+5      ``u_engine.u_sell_table[2].u_sram.u_macro``   ``fakeram7_256x32``  7     17    55.978, 1.080
+6      ``u_engine.u_order_store[0].u_sram.u_macro``  ``fakeram_256x64``   8     18    87.500, 19.872
+7      ``u_engine.u_order_store[1].u_sram.u_macro``  ``fakeram_256x64``   9     19    87.500, 62.832
+8      ``u_engine.u_order_store[2].u_sram.u_macro``  ``fakeram_256x64``   10    20    87.500, 105.792
+9      ``u_engine.u_order_store[3].u_sram.u_macro``  ``fakeram_256x64``   11    21    87.500, 148.752
+=====  ============================================  ===================  ====  ====  ===============
+
+As an example, the testbench's fault run, with a data bit stuck at 1 in three
+macros and the solid background only, read 0x1889DE. That is busy 0, done 1,
+pass 0x277 and fail 0x188, so macros 3, 7 and 8 failed.
+
+3.4 Run time
+------------
+
+The march takes 2 x 2,560 = 5,120 ``clk`` cycles. The request synchronizer
+and the start add three cycles, and six drain cycles let the last read reach
+its fail flag, so the core sets done about 5,130 cycles (6.2 us) after
+Update-DR. Done then reaches the TAP through a two-stage synchronizer and the
+hold register, in three ``tck`` cycles. The testbench on the RTL of R05
+measured the figures given in the following table, from Update-DR to the
+Capture-DR of the first status that showed done, so they include the poll
+interval.
+
+=================================  ==============  ==============
+Run                                ``clk`` cycles  Bound
+=================================  ==============  ==============
+Both backgrounds (``test=mbist``)  5,311           20,000
+Worst over the testbench runs      5,511           20,000
+Solid background only              2,921
+=================================  ==============  ==============
+
+3.5 Meaning of a fail
+---------------------
+
+A fail bit of 1 means that at least one read of that macro, in any element of
+either background, returned a word other than the expected one. The fault can
+lie in the macro's cells, its address decoder or its read and write circuits,
+on the wires between the collar and the macro, in the macro leg of the
+wrapper's read mux, or in the collar's compare. The fail flag is sticky and
+records no address or bit, so the result locates the fault to one macro and
+no further. The macros have no spare rows or columns, so a fail of any macro
+is a fail of that copy of the block.
+
+A fail of all ten macros points first to ``SCAN_MODE`` left set or to the
+clock. A fail that appears at 830 MHz but not with ``clk`` slowed separates a
+timing fault from a defect, because every step of the run is synchronous to
+``clk``. The SRAM timing at the slow corner is an estimate, because the
+macros have a typical view only. A status that still shows neither busy nor
+done a few ``tck`` cycles after a start means that the request did not rise,
+because it was already 1, or that ``rst_n`` stopped the run.

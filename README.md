@@ -18,12 +18,13 @@ and the APB, TAP and scan pins on the south edge, under the power straps.
 
 ## Status
 
-The design is routed to GDS and has had two full sign-off runs. The last one
-ended in SIGNOFF OPEN, with 28 checks passed and one miss, the static IR drop
-on VDD, listed in signoff/pending. The design is not signed off.
-The figures below come from run R05 (RTL of commit 3412c5f, floorplan of
-commit 2e1599f, sign-off configuration of commit dc3d638) unless a row says
-otherwise.
+Run R07 (`make signoff` from a clean checkout of commit 71b4954, 14 threads)
+passed 27 checks and failed only `ir`, on a stale pending row: its drop was
+VDD 1.38% and VSS 1.42% against 2.4%. The row is removed at commit 9e77fd1,
+and a sign-off run with it removed has not been completed, so the design is
+not yet signed off. R07 figures: setup +8.8 ps (capture, SS), hold +7.4 ps
+(FF), clock slew 59.1 ps, power 50.1 mW, utilization 57.0%, 0 router
+markers, ECO stage 0 changes. The table below still gives run R05.
 
 The targets are compared with the measured results in the following table.
 
