@@ -40,9 +40,3 @@ set_max_delay 1205 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 set_max_delay 1205 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-
-# Test mode is written through the TAP before a test starts and held while it
-# lasts, and every sign-off mode holds it by case analysis, so no path from
-# its register is timed in any mode. Left free here, it would be the worst
-# path of the flow without existing at sign-off.
-set_false_path -from [get_pins {u_tap.test_mode$*/QN}]
