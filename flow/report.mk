@@ -37,7 +37,8 @@ worst-paths:
 	done
 	mkdir -p $(REPORT_WORK)/paths
 	rm -f $(PATHS_PARTS) $(PATHS_REPORT)
-	$(MAKE) --no-print-directory -f flow/report.mk -j $(REPORT_THREADS) $(PATHS_PARTS)
+	$(MAKE) --no-print-directory -f flow/report.mk -j $(REPORT_THREADS) PATHS_DB=$(PATHS_DB) \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) REPORT_WORK=$(REPORT_WORK) $(PATHS_PARTS)
 	{ echo "worst paths of $(PATHS_DB)"; \
 	  echo "parasitics and sign-off figures from $(SIGNOFF_OUT)"; \
 	  echo "times in ps; launch and capture are clock arrivals at the registers"; \
