@@ -31,14 +31,21 @@ views: views-inputs views-physical views-copies views-models views-sdc
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The commit is taken once, so every header of one build names the same one.
+# Each header names the last commit that changed the design, its constraints
+# or the flow, so that views rebuilt at a later commit with only documents or
+# checks changed still equal the committed ones.
+VIEWS_SOURCES = rtl constraints design.json flow/config.mk flow/flow.mk flow/ste_flow.sdc \
+                flow/floorplan.py flow/bump_sources.py flow/*.tcl flow/views.mk
 views-inputs:
 	@for input in $(FINAL_DB) $(FINAL_GDS) $(SIGNOFF_OUT)/parasitics/SS.spef \
 	              $(SIGNOFF_OUT)/parasitics/FF.spef $(PIN_PLAN); do \
 	  test -r $$input || { echo "views: ERROR missing input $$input"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS)/logs $(VIEWS)/model
-	echo "$$(git describe --always --dirty --abbrev=12)" > $(VIEWS)/commit.txt
+	commit=$$(git log -1 --format=%h --abbrev=12 -- $(VIEWS_SOURCES)); \
+	test -n "$$commit" || { echo "views: ERROR no commit found for the flow's sources"; exit 1; }; \
+	git diff --quiet HEAD -- $(VIEWS_SOURCES) || commit=$$commit-modified; \
+	echo $$commit > $(VIEWS)/commit.txt
 	echo "$(FINAL_DB)" > $(VIEWS)/source.txt
 
 # ----------------------------------------------------------------------------
@@ -49,6 +56,9 @@ views-physical: views-inputs
 	  $(OPENROAD) flow/views_physical.tcl > $(VIEWS)/logs/physical.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/physical.log; exit 1; }
 	tail -2 $(VIEWS)/logs/physical.log
+	{ echo "# ste.lef by flow/views.mk from $$(cat $(VIEWS)/source.txt) of commit $$(cat $(VIEWS)/commit.txt)"; \
+	  cat $(VIEWS)/ste.lef; } > $(VIEWS)/ste.lef.headed
+	mv $(VIEWS)/ste.lef.headed $(VIEWS)/ste.lef
 
 # Sign-off's extraction is kept over a new one from extract_parasitics.
 views-copies: views-inputs
@@ -91,27 +101,24 @@ views-sdc: views-inputs
 	set -e; for mode in $(MODES); do \
 	  STE_DB=$(FINAL_DB) STE_SIGNOFF=$(abspath $(SIGNOFF_OUT)) STE_CORNER=SS \
 	  STE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef STE_SDC=constraints/ste_$$mode.sdc STE_WRITE=sdc \
-	  STE_OUT=$(VIEWS)/ste_$$mode.sdc $(OPENROAD) flow/views_timing.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
+	  STE_OUT=$(VIEWS)/ste_$$mode.sdc.raw $(OPENROAD) flow/views_timing.tcl > $(VIEWS)/logs/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(VIEWS)/logs/sdc_$$mode.log; exit 1; }; \
+	  { echo "# ste_$$mode.sdc by flow/views.mk from constraints/ste_$$mode.sdc on $$(cat $(VIEWS)/source.txt)" \
+	         "of commit $$(cat $(VIEWS)/commit.txt), slow corner"; \
+	    cat $(VIEWS)/ste_$$mode.sdc.raw; } > $(VIEWS)/ste_$$mode.sdc; \
+	  rm $(VIEWS)/ste_$$mode.sdc.raw; \
 	done
 
 # ----------------------------------------------------------------------------
 # Committed copies
 # ----------------------------------------------------------------------------
-# The Liberty files carry their header from the build. The LEF and the SDC
-# get theirs here, as a comment line above the tool's output.
+# Every text view carries its header from the build.
 views-commit-copy:
 	@for view in $(TEXT_VIEWS); do \
 	  test -s $(VIEWS)/$$view || { echo "views-commit-copy: ERROR missing $(VIEWS)/$$view"; exit 1; }; \
 	done
 	mkdir -p $(COMMITTED)
-	set -e; commit=$$(cat $(VIEWS)/commit.txt); for view in $(TEXT_VIEWS); do \
-	  case $$view in \
-	    *.lib) cp $(VIEWS)/$$view $(COMMITTED)/$$view ;; \
-	    *) { echo "# $$view by flow/views.mk at commit $$commit from $$(cat $(VIEWS)/source.txt)"; \
-	         cat $(VIEWS)/$$view; } > $(COMMITTED)/$$view ;; \
-	  esac; \
-	done
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) $(COMMITTED)/
 	ls -l $(COMMITTED)
 
 # ----------------------------------------------------------------------------
