@@ -72,7 +72,7 @@ own-checks: bumps-check final-check macro-cones macro-cones-cases scan-sim scan-
             scan-capture scan-capture-bad reset-x reset-x-bad check-cases
 
 # worst paths from sign-off's parasitics, and the placed-design picture
-run-report: worst-paths picture-placed
+run-report: worst-paths picture-placed picture-ir
 
 # macro-cones reads the Liberty list of the flow's variables
 macro-cones: flow-vars

@@ -14,7 +14,7 @@ endif
 
 REPORT_RESULTS = $(FLOW_WORK)/results/asap7/ste/base
 
-.PHONY: worst-paths picture-placed
+.PHONY: worst-paths picture-placed picture-ir
 
 # ----------------------------------------------------------------------------
 # Worst paths
@@ -65,3 +65,13 @@ picture-placed:
 	STE_DB=$(PICTURE_DB) STE_PICTURE=$(PICTURE_PNG) \
 	  taskset -c $(REPORT_CPUS) openroad -no_splash -no_init -threads 1 -exit -python flow/picture_placed.py
 	test -s $(PICTURE_PNG)
+
+# ----------------------------------------------------------------------------
+# Static drop maps
+# ----------------------------------------------------------------------------
+picture-ir:
+	mkdir -p $(REPORT_WORK)
+	set -e; for net in VDD VSS; do \
+	  python3 flow/picture_ir.py --voltage $(SIGNOFF_OUT)/ir/$$net.voltage.csv --bumps signoff/ste.bumps.toml \
+	    --net $$net --out $(REPORT_WORK)/ste_$$(echo $$net | tr A-Z a-z)_drop.png; \
+	done
