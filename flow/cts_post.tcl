@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 # Macro clock pins
 # ----------------------------------------------------------------------------
 # Each macro joins the nearest leaf net of its own clock, so that it is
-# clocked with the flops around it.
+# clocked with the flops around it. A leaf takes one macro at most, because
+# two macro clock pins on one leaf net took the flops beside them to 65 ps of
+# slew against 60 in run R06.
 proc leaf_nets {root} {
   set block [ord::get_db_block]
   set leaves {}
@@ -40,6 +42,7 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+set macro_leaves {}
 foreach {name root} $::ste_macro_clocks {
   set inst  [$block findInst $name]
   set pin   [$inst findITerm clk]
@@ -47,6 +50,9 @@ foreach {name root} $::ste_macro_clocks {
   set best  ""
   set best_distance 0
   foreach net [leaf_nets $root] {
+    if {[$net getName] in $macro_leaves} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
         continue
@@ -63,6 +69,7 @@ foreach {name root} $::ste_macro_clocks {
     utl::error FLW 932 "No leaf of $root near macro $name"
   }
   $pin connect $best
+  lappend macro_leaves [$best getName]
   utl::info FLW 933 [format "Macro %s clocked from %s, %.1f um from its driver" $name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
