@@ -128,6 +128,33 @@ from   = ["trst_n"]
 reason = "trst_n clears the TAP asynchronously, and IEEE 1149.1 holds TMS high while it rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release"
 
 # ----------------------------------------------------------------------------
+# Project faults
+# ----------------------------------------------------------------------------
+# Each is planted in sign-off's copy of the project and its build. The
+# database faults rewrite the final database in place, through relative
+# paths, so that only the copy changes.
+[[fault]]
+name    = "pin_out_of_order"
+build   = "python3 tests/cases/make_bad_db.py --case pin_order --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
+command = "make final-check"
+says    = "west-edge pins are out of the frozen order"
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb"]
+
+[[fault]]
+name    = "lockup_latch_missing"
+build   = "python3 tests/cases/make_bad_db.py --case lockup_removed --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
+command = "make final-check"
+says    = "no lockup latch between"
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb"]
+
+[[fault]]
+name    = "chain_on_synchronizer"
+build   = "python3 tests/cases/make_bad_db.py --case sync_end --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
+command = "make final-check"
+says    = "ends on the synchronizer first stage"
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The MBIST run draws more than the sustained cascade (run R04: 48.19 mW
