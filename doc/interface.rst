@@ -347,20 +347,90 @@ On a halt the walk stops after the entry in progress and writes the rest of
 the level back to its table, and ``mt_halt`` rises. Elections built before the
 halt are still delivered, so a count halt delivers exactly ``ELECT_LIMIT``
 elections in the cascade. While halted, prints, inserts, cancels and reclaim
-run, and new crossings are only recorded. A write of 1 to ``HALT_CLEAR``
-lowers ``mt_halt`` and closes the cascade. While the block is not halted, it
-only closes the open cascade, so the next crossing print opens a new one with
-a count of zero. A halted cascade does not close by quiet time, and the first
-cause of a halt is the only one recorded in ``STATUS``. If crossed stops are still pending,
-a new cascade opens at once, with the last print as its reference and a count
-of zero, and the walk resumes.
+run, and new crossings are only recorded. A halted cascade does not close by
+quiet time. ``STATUS`` records the cause of the halt. Both cause bits are set
+only when both limits are reached in the same ``clk`` cycle, and a limit
+reached later in the halt is not recorded.
+
+A write of 1 to ``HALT_CLEAR`` acts in one ``clk`` cycle, whether or not the
+block is halted. It lowers ``mt_halt``, clears both cause bits and closes the
+open cascade. A write of 0 has no effect. The outcome in each state is given
+in the following table.
+
+=======================================  ======================================================
+State at the clear                       Outcome
+=======================================  ======================================================
+Halted, crossed stops pending            The walk resumes. A new cascade opens in the next
+                                         cycle, with the last print as its reference and a
+                                         count of zero. The limit that caused the halt is
+                                         therefore counted afresh, and a band halt recurs only
+                                         for a later print more than ``BAND_TICKS`` from the
+                                         last print.
+Halted, nothing pending                  No cascade is open afterwards. The next crossing
+                                         print opens one.
+Not halted, crossed stops pending        The cascade closes, and a new one opens in the next
+                                         cycle with the last print as its reference and a
+                                         count of zero. An election built in the cycle of the
+                                         clear or in the next is counted in neither cascade.
+Not halted, cascade open, nothing        The cascade closes before its quiet time ends. The
+pending                                  next crossing print opens a new one.
+No cascade open                          Nothing changes at the ports.
+A limit reached in the cycle of the      The clear wins and the halt is dropped. The block is
+clear                                    not halted afterwards, the print that exceeded the
+                                         band is not checked again, and the election that
+                                         reached the count is delivered but not counted. A
+                                         print due for its band comparison in the cycle after
+                                         the clear is not compared either.
+=======================================  ======================================================
+
+Because the clear crosses from ``pclk``, software cannot place it in a given
+``clk`` cycle. A clear written while the condition that caused the halt still
+holds (the market still beyond the band, or stops still crossed) therefore
+resumes the walk, and the block halts again only when the new cascade reaches
+a limit of its own.
 
 5.6 Window base
 ---------------
 
 A write to ``WINDOW_BASE`` is accepted only when both occupancy bitmaps are
-empty and no insert is in progress. Otherwise it is refused with ``apb_pslverr`` and has no effect. A level
-that holds only cancelled entries counts as occupied until reclaim frees it.
+empty and no insert is in progress, which is the condition that the two empty
+bits of ``STATUS`` report. Otherwise it is refused with ``apb_pslverr`` and has
+no effect. A level that holds only cancelled entries counts as occupied until
+reclaim frees it. An insert accepted between a read of ``STATUS`` and the
+write still causes a refusal, so software must check ``apb_pslverr``.
+
+An accepted write takes effect in one ``clk`` cycle. No stop rests in either
+ladder at that time, so the tables hold no stop after the move. Their old
+words belong to unoccupied levels, which are never read before an insert
+writes them again. No insert or cancel starts in the three cycles after the
+new base takes effect, while the watermarks are recomputed. The outcome for
+work in progress is given in the following table.
+
+=======================================  ======================================================
+Work in progress                         Outcome
+=======================================  ======================================================
+Insert in its sequence                   The write is refused, because the ladders read as not
+                                         empty until the insert has been acknowledged.
+Insert that starts in the cycle in       It is checked against the new base, unless it has
+which the write is performed             already been rejected against the old one
+                                         (``REJECT_MALFORMED``, ``REJECT_WINDOW`` or
+                                         ``REJECT_FULL``). An accepted insert rests at its level
+                                         under the new base.
+Order waiting in the order buffer        It is decoded against the base in force when it starts.
+Cancel                                   A cancel does not use the base and does not block the
+                                         write.
+Print taken before the new base takes    It is decoded against the old base and crosses
+effect                                   nothing, because both ladders are empty. The
+                                         watermarks that it moves are recomputed from the last
+                                         print against the new base before another insert
+                                         commits.
+Print taken from the cycle in which the  It is decoded against the new base.
+new base takes effect
+Elections not yet accepted               They keep the stop and limit prices formed when they
+                                         were built.
+Open or halted cascade                   It is unaffected, because its reference and the band
+                                         are prices.
+=======================================  ======================================================
 
 5.7 Reclaim
 -----------
@@ -380,26 +450,49 @@ freed entries (``FREE_ENTRIES``, ``TOMBSTONES``, and ``STATUS`` empty bits).
 Requests that can meet on one level, entry, bank or register are resolved as
 given in the following table.
 
-===========================================  ================================================
-Requests                                     Outcome
-===========================================  ================================================
-insert and print on the same level           consistent either way (section 5.3)
-cancel and the walk of its level             the stop is either elected or cancelled, never
-                                             both; the acknowledgment tells which
-cancel and reclaim of its entry              not possible: reclaim frees only cancelled
-                                             entries
-insert and reclaim of the same level         the insert goes to the tail; reclaim restarts
-                                             the level
-APB write and the core using the register    the new value applies from the next print or
-                                             insert that the core takes after the write
-APB ``WINDOW_BASE`` and an insert            the insert is checked against one base only
-TAP MBIST start and traffic                  the core is reset when MBIST starts
-``HALT_CLEAR`` and a new halt                the clear applies first, then the new cascade
-                                             counts from zero
-===========================================  ================================================
+=======================================  ======================================================
+Requests                                 Outcome
+=======================================  ======================================================
+Insert and print on the same level       The outcome is consistent either way (section 5.3).
+Insert and a cancel of the same order    Order messages are processed one at a time, in the
+                                         order of acceptance, so a cancel accepted behind an
+                                         insert sees the insert committed. Its handle and tag
+                                         come from the insert's acknowledgment. A message that
+                                         waits (an insert waiting for reclaim) holds back every
+                                         message behind it.
+Insert or cancel and a walk              A sequence starts only when no crossed level is
+                                         pending or being walked, or, while halted, once the
+                                         walk has written its level back. Orders therefore
+                                         wait while a cascade walks.
+Crossing print and an insert or cancel   The sequence finishes, and the walk starts after it.
+in its sequence
+Insert or cancel and a full              The sequence does not start until the acknowledgment
+acknowledgment buffer                    buffer has room, so a low ``gw_ack_ready`` in time
+                                         lowers ``gw_order_ready``.
+Walk and a low ``mt_elect_ready``        The walk pauses while three elections wait to be
+                                         accepted, and resumes as they are accepted. Prints
+                                         are still taken, and the cascade stays open while any
+                                         election waits.
+Cancel and the walk of its level         The stop is either elected or cancelled, never both,
+                                         and the acknowledgment tells which.
+Cancel and reclaim of its entry          This cannot happen, because reclaim frees only
+                                         entries that are already cancelled.
+Insert and reclaim of the same level     The insert goes to the tail, and reclaim restarts the
+                                         level from its table.
+APB write and the core using the         The new value is used from the next ``clk`` cycle
+register                                 (section 6.2).
+``WINDOW_BASE`` write and an insert or   Each is decoded against one base only (section 5.6).
+a print
+``HALT_CLEAR`` and a new halt            The clear wins and the halt is dropped (section 5.5).
+MBIST start and traffic                  The core is reset at the start, and its work is
+                                         discarded (section 7.2).
+=======================================  ======================================================
 
 6. APB registers
 ================
+
+6.1 Register map
+----------------
 
 APB accesses are 32-bit and word aligned. Each access crosses into ``clk``
 and takes about five ``pclk`` cycles (``apb_pready`` low meanwhile). An access
@@ -419,7 +512,7 @@ Offset   Name                   Type  Reset       Content
 0x014    ``STATUS``             RO    0x30        [0] halted, [1] band halt, [2] count halt,
                                                   [3] cascade open, [4] buy ladder empty,
                                                   [5] sell ladder empty
-0x018    ``HALT_CLEAR``         WO    0           [0] write 1 to clear the halt; reads 0
+0x018    ``HALT_CLEAR``         WO    0           [0] write 1 to clear the halt, reads 0
 0x01C    ``FREE_ENTRIES``       RO    1024        [10:0] free order-store entries
 0x020    ``TOMBSTONES``         RO    0           [10:0] cancelled entries not yet freed
 0x024    ``LAST_PRINT``         RO    0           [31:0] price of the last accepted print
@@ -428,6 +521,78 @@ Offset   Name                   Type  Reset       Content
 
 ``HALT_CLEAR`` reads as 0 without an error. The two halt causes in ``STATUS``
 clear with the halt.
+
+6.2 Writes during operation
+---------------------------
+
+The core performs a write in one ``clk`` cycle between the start of the
+access phase and the rise of ``apb_pready``, and the new value is in force
+from the next cycle. Work that the core took before the transfer completed can
+see either value, and work that it takes afterwards sees the new one. The APB
+is the only writer of every read-write register, so the core never updates a
+register that the APB writes. The effect of each write on work in progress is
+given in the following table.
+
+==================  ===========================================  =========================================
+Register            The new value is used by                     Work in progress
+==================  ===========================================  =========================================
+``WINDOW_BASE``     prints and inserts decoded from the next     The write is accepted only with both
+                    cycle                                        ladders empty (section 5.6).
+``BAND_TICKS``      the band check of every print compared from  The open cascade keeps its reference. A
+                    the next cycle, each print being compared    print already compared is not compared
+                    about four cycles after the core takes it    again, so a narrower band halts the block
+                                                                 only at a later print. A value of 0 stops
+                                                                 the check, and a band halt already set
+                                                                 stays until ``HALT_CLEAR``.
+``ELECT_LIMIT``     the count check of every election built      The value is compared with the open
+                    from the next cycle                          cascade's count. A value at or below that
+                                                                 count halts the block at the next
+                                                                 election, so the cascade delivers one
+                                                                 election more than its count at the
+                                                                 write. A value of 0 stops the check, and a
+                                                                 count halt already set stays until
+                                                                 ``HALT_CLEAR``.
+``QUIET_CYCLES``    the next load of the quiet timer, which is   A quiet time already counting ends at the
+                    loaded in every cycle in which a crossed     old value.
+                    level is pending or walked, an election
+                    waits, or an election is accepted
+``HALT_CLEAR``      the cascade control in the next cycle        Section 5.5.
+==================  ===========================================  =========================================
+
+A write performed while the core is held in reset or by MBIST waits until the
+core is released and then acts on the reset registers (section 2.3).
+
+6.3 Reads
+---------
+
+The core samples a read in one ``clk`` cycle and holds the value until the
+APB transfer completes. Every register is read from flip-flops, so a read
+returns the value of a single ``clk`` cycle, and the fields of one register
+(the bits of ``STATUS``, for example) always belong to that cycle. A read in
+the cycle in which a counter changes returns the value before the change. Two
+reads are sampled in different cycles, at least one access time apart, so two
+registers read back to back can disagree (``FREE_ENTRIES`` and ``TOMBSTONES``
+can each have moved in between). No set of registers can be read as one
+snapshot. The value that each read-only register returns is given in the
+following table.
+
+=======================  ===================================================================
+Register                 Value in the sampled cycle
+=======================  ===================================================================
+``STATUS``               Halt, causes and cascade bits of that cycle. An empty bit reads 0
+                         while its ladder holds a live or cancelled stop, and both read 0
+                         while an insert of either side is in its sequence.
+``FREE_ENTRIES``         Free entries. The count has changed by the time the acknowledgment
+                         of an insert that takes an entry, or the election that frees one,
+                         is offered at the port. Reclaim changes it with no port event.
+``TOMBSTONES``           Cancelled entries not yet freed. A cancel is counted by the time
+                         its acknowledgment is offered.
+``LAST_PRINT``           Price of the last print, from the ``clk`` edge after its transfer
+                         at the port.
+``CASCADE_ELECTIONS``    Elections built in the open cascade, or in the last one after it
+                         closed. Up to three of them can still be waiting to be accepted on
+                         ``mt_elect_valid``. The count is cleared when a new cascade opens.
+=======================  ===================================================================
 
 7. Test access
 ==============
@@ -478,7 +643,66 @@ Bit      Macro
 =======  ===============================================
 
 A new run needs the request to fall and rise again. The request falls with
-``trst_n`` or by writing 0.
+``trst_n`` or by writing 0. The outcome when a request meets other activity is
+given in the following table.
+
+=======================================  ======================================================
+Case                                     Outcome
+=======================================  ======================================================
+Request rises while orders, prints or    The core is reset at the start. Resting stops, orders
+elections are in flight                  not yet acknowledged and elections not yet accepted are
+                                         discarded, ``gw_ack_valid`` and ``mt_elect_valid``
+                                         fall without a transfer, and ``mt_halt`` falls. After
+                                         done, the registers hold their reset values and must
+                                         be written again, and tags and election sequence
+                                         numbers count from 0.
+APB transfer in flight at the start      The transfer stalls for the run and completes as for
+                                         ``rst_n`` (section 2.3). A write that the core
+                                         performed before the start is cleared by it.
+APB transfer started during the run      It stalls until done and is then performed on the
+                                         reset registers. ``apb_pready`` stays low for up to
+                                         about 5,200 ``clk`` cycles.
+Request written 1 while already 1        No effect, whether a run is going or not.
+Request written 0 during a run           The run continues to done.
+Request written 0 and then 1 during a    The run restarts from its first element, with the
+run                                      background bit of the second write, and its pass and
+                                         fail bits are cleared. The core stays held.
+Bit 1 changed without a rising request   No effect until the next start.
+Request rises while ``rst_n`` holds the  No run starts. The request must be written 0 and then
+core in reset                            1 after ``rst_n`` has risen. A request that rises
+                                         within a few ``clk`` cycles of the release can start a
+                                         run or not.
+``rst_n`` during a run                   The run stops, and busy, done, pass and fail clear.
+                                         The core stays in reset until ``rst_n`` rises, and no
+                                         run starts until the request falls and rises again.
+``trst_n`` during a run                  The request falls, the run finishes, and its status
+                                         is read as usual.
+``SCAN_MODE`` set during a run           The run compares the observe registers instead of the
+                                         macros, so its pass and fail bits describe nothing.
+=======================================  ======================================================
+
+The MBIST status reaches the TAP from ``clk`` through synchronizers. The
+fields of ``MBIST_STATUS`` in each phase of a run are given in the following
+table.
+
+=======================================  ======  ======  ==================================
+Phase                                    busy    done    pass and fail
+=======================================  ======  ======  ==================================
+No run since ``rst_n``, or a run         0       0       all 0
+stopped by ``rst_n``
+Run in progress                          1       0       all 0
+End of the run, for up to two ``tck``    0       0       all 0
+cycles
+Done, until the next start or ``rst_n``  0       1       one pass or fail bit per macro,
+                                                         complementary
+=======================================  ======  ======  ==================================
+
+Before done, the pass and fail fields read 0 and carry no result. Busy falls
+up to two ``tck`` cycles before done rises, so a capture can show neither, and
+a run's status is final only when done reads 1. A capture of
+``MBIST_STATUS`` needs an instruction scan after the Update-DR of
+``MBIST_RUN``, which lasts longer than the synchronizers, so the first capture
+after a start already shows the new run as busy.
 
 7.3 Scan
 --------
@@ -486,3 +710,22 @@ A new run needs the request to fall and rise again. The request falls with
 Scan is full muxed-D in twelve chains from ``scan_in[i]`` to ``scan_out[i]``,
 shifted on ``clk`` while ``scan_en`` is high and ``SCAN_MODE`` is set.
 ``scan_out`` is low in the RTL, before the chains are stitched.
+
+``SCAN_MODE`` serves production test only, and the block guarantees nothing
+about its functional state while it is set or after it has changed. Setting
+it during functional operation has the following effects.
+
+* The ``pclk`` tree switches to ``clk`` through a clock mux that is not
+  glitch-free, so the APB bridge can see a short clock pulse, and a transfer
+  in progress can be lost or corrupted.
+* Every SRAM returns its observe register in place of its contents, so walks,
+  inserts, cancels and reclaim read wrong words, and the writes that follow
+  can corrupt the level tables and the order store.
+* A running MBIST compares the observe registers (section 7.2).
+
+The chip must therefore change ``SCAN_MODE`` only while the APB is idle and
+the gateway and matcher are idle or in test, and must assert ``rst_n`` and
+``presetn`` for their minimum times with ``SCAN_MODE`` clear before the block
+is used again. Work that was in the block when ``SCAN_MODE`` was set is lost.
+``scan_en`` must be low outside scan test, because it selects the scan input
+of every flip-flop once the chains are stitched.

@@ -139,7 +139,7 @@ is the protocol's allowance for it.
 2.4 Chains
 ----------
 
-Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run R05
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run R07
 are given in the following table, with the clock branches in order from
 ``scan_in``. The branch ``mbist_clk`` is the gated clock of the MBIST
 controller and the collars, and ``pclk_tree`` is the output of the ``pclk``
@@ -148,31 +148,33 @@ clock mux.
 =====  ======  ===============  ==============================================================
 Chain  Flops   Lockup latches   Clock branches from ``scan_in``
 =====  ======  ===============  ==============================================================
-0      455     0                ``clk``
-1      454     1                ``mbist_clk`` (flops 1 to 82), latch, ``clk`` (83 to 454)
-2      456     0                ``clk``
-3      455     0                ``clk``
-4      455     0                ``clk``
-5      455     0                ``clk``
-6      455     0                ``clk``
-7      455     0                ``clk``
-8      456     0                ``clk``
-9      456     1                ``pclk_tree`` (flops 1 to 86), latch, ``clk`` (87 to 456)
-10     456     0                ``clk``
-11     456     0                ``clk``
+0      492     0                ``clk``
+1      492     1                ``mbist_clk`` (flops 1 to 82), latch, ``clk`` (83 to 492)
+2      492     0                ``clk``
+3      492     0                ``clk``
+4      493     0                ``clk``
+5      493     0                ``clk``
+6      493     0                ``clk``
+7      493     0                ``clk``
+8      493     0                ``clk``
+9      493     1                ``pclk_tree`` (flops 1 to 86), latch, ``clk`` (87 to 493)
+10     493     0                ``clk``
+11     493     0                ``clk``
 =====  ======  ===============  ==============================================================
 
-R05 holds 5,464 scanned flip-flops and 2 lockup latches. Each latch is a
-``DLLx1``, clocked by the branch before it and transparent while that clock is
-low, and is placed at the first ``clk`` flip-flop after it (``u_mbist.start``
-in chain 1 and ``u_apb.u_clk_sync.meta`` in chain 9). The SRAM observe
-registers, added after R05, put 448 more flip-flops into the chains, so the
-closing run's lengths replace those of the table.
+Run R07 holds 5,912 scanned flip-flops, 448 of them in the SRAM observe
+registers (6 x 32 + 4 x 64), and 2 lockup latches. A load therefore takes
+493 shift cycles. Each latch is a ``DLLx1``, clocked by the branch before it
+and transparent while that clock is low, and is placed beside the first
+``clk`` flip-flop after it, which it feeds (``u_engine.u_elect.queue[0][25]``
+in chain 1 and ``u_apb.core_held`` in chain 9).
 
 The chains are stitched from the ``QN`` output of each flip-flop, so the data
 is inverted at every flip-flop. A bit leaves a chain of odd length inverted
-and a chain of even length as it entered. A flush pattern (0011 repeated)
-shifted through every chain checks this before the other patterns.
+and a chain of even length as it entered. In run R07, chains 0 to 3 return
+their input as it entered and chains 4 to 11 return it inverted. A flush
+pattern (0011 repeated) shifted through every chain checks this before the
+other patterns.
 
 2.5 Unknown values in capture
 -----------------------------
@@ -236,17 +238,31 @@ of section 2.2, the sequence of section 2.3 and the constants of section 2.5.
 
 The scan shift simulation (``make scan-sim``) set ``SCAN_MODE`` by the steps of
 section 2.1 and shifted a pseudo-random stream through all twelve chains of
-the routed netlist of R05. Every chain measured its planned length. It ran
-without delays, so it shows connectivity, order and polarity, and the shift
-timing rests on sign-off's shift mode. The scan capture simulation
-(``make scan-capture``) loads the chains, applies one capture edge and unloads
-them, and checks every flip-flop and the inputs of every wrapper. R05 predates
-the observe registers, so its capture result comes with the closing run. The
-two-edge sequence of section 2.3 has not been simulated.
+the routed netlist of run R07, in 693 shift cycles. Every chain measured its
+planned length, and the chains held 5,912 flip-flops, as many as the netlist's
+scan flip-flops. It ran without delays, so it shows connectivity, order and
+polarity, and the shift timing rests on sign-off's shift mode. The scan
+capture simulation (``make scan-capture``) loads the chains, applies one
+capture edge and unloads them, and checks every flip-flop and the inputs of
+every wrapper. On run R07 it checked all 5,912 flip-flops, every one clocked
+in capture, with no unknown value and no mismatch, and the ten wrappers
+unloaded the values at their macro inputs. The two-edge sequence of section
+2.3 has not been simulated.
 
-In R05, sign-off passed the shift and capture modes at the slow, typical and
-fast corners. The worst setup slack in capture was +73.3 ps at the slow
-corner, and the worst hold slack in both modes +1.4 ps at the fast corner.
+In run R07, sign-off passed the shift and capture modes at the slow, typical
+and fast corners. The worst setup slack in capture was +8.8 ps at the slow
+corner, from ``u_engine.u_insert.probe_handle[0]`` to an observe register of
+order-store bank 0, and in shift +995.8 ps. The worst hold slack in both
+modes was +9.3 ps at the fast corner, from ``scan_in[1]`` to the first
+flip-flop of chain 1.
+
+2.8 Machine-readable protocol
+-----------------------------
+
+.. Placeholder paragraph, to be completed with the STIL generator.
+
+The scan protocol of this section is also written in STIL to
+``build/scansim/ste_scan.stil`` by ``make scan-stil``.
 
 3. MBIST
 ========
@@ -377,9 +393,9 @@ Macro  Instance                                      Master               Pass  
 9      ``u_engine.u_order_store[3].u_sram.u_macro``  ``fakeram_256x64``   11    21    87.500, 148.752
 =====  ============================================  ===================  ====  ====  ===============
 
-As an example, the testbench's fault run, with a data bit stuck at 1 in three
-macros and the solid background only, read 0x1889DE. That is busy 0, done 1,
-pass 0x277 and fail 0x188, so macros 3, 7 and 8 failed.
+As an example, the fault run of the testbench in run R07, with a data bit
+stuck at 1 in three macros and the solid background only, read 0x1889DE. That
+is busy 0, done 1, pass 0x277 and fail 0x188, so macros 3, 7 and 8 failed.
 
 3.4 Run time
 ------------
@@ -388,8 +404,8 @@ The march takes 2 x 2,560 = 5,120 ``clk`` cycles. The request synchronizer
 and the start add three cycles, and six drain cycles let the last read reach
 its fail flag, so the core sets done about 5,130 cycles (6.2 us) after
 Update-DR. Done then reaches the TAP through a two-stage synchronizer and the
-hold register, in three ``tck`` cycles. The testbench on the RTL of R05
-measured the figures given in the following table, from Update-DR to the
+hold register, in three ``tck`` cycles. The testbench in the sign-off of run
+R07 measured the figures given in the following table, from Update-DR to the
 Capture-DR of the first status that showed done, so they include the poll
 interval.
 
@@ -420,3 +436,11 @@ timing fault from a defect, because every step of the run is synchronous to
 macros have a typical view only. A status that still shows neither busy nor
 done a few ``tck`` cycles after a start means that the request did not rise,
 because it was already 1, or that ``rst_n`` stopped the run.
+
+3.6 Machine-readable protocol
+-----------------------------
+
+.. Placeholder paragraph, to be completed with the SVF generator.
+
+The MBIST sequence of this section is also written in SVF to
+``build/mbist/ste_mbist.svf`` by ``make mbist-svf``.
