@@ -259,10 +259,35 @@ flip-flop of chain 1.
 2.8 Machine-readable protocol
 -----------------------------
 
-.. Placeholder paragraph, to be completed with the STIL generator.
+The protocol of this section is handed over in STIL (IEEE 1450), written to
+``build/stil/ste_scan.stil`` by ``make scan-stil`` from the chain plan of the
+build and the netlist of its final database. The file holds the signals and
+signal groups, the twelve chains with their cells in shift order, inversion
+and lockup latches, the timing of the TAP, of shift at 100 MHz and of the two
+capture pulses at 1,205 ps, the ``load_unload`` and ``capture`` procedures and
+a ``test_setup`` macro that selects scan mode through the TAP and sets the pin
+states of section 2.2. Three patterns follow: a flush of ``0011``, a random
+load, and a random load with one capture.
 
-The scan protocol of this section is also written in STIL to
-``build/scansim/ste_scan.stil`` by ``make scan-stil``.
+The unload after the capture is not derived from the chain plan. It is
+recorded by a zero-delay replay of the same patterns, with that unload
+masked, on the same netlist, and the file says so in a note. It is therefore
+a check of the protocol and of the netlist's connections, not an independent
+prediction of the captured values.
+
+``make scan-replay`` reads the file with its own parser, which stops on any
+statement that it does not know, and traces every chain in the final netlist
+from ``scan_out`` back to ``scan_in``. It fails before any simulation if a
+chain's length, cell order or inversion differs from the file. It then
+replays the test setup through the TAP, the loads and unloads of every
+pattern through every chain and the capture, in Verilator, and compares every
+strobed bit. ``make scan-replay-bad`` is seen to fail on a pattern file with
+two cells of one chain swapped, on a netlist in which one chain skips a flop,
+and on one expected bit flipped.
+
+No pattern generator is installed, so no ATPG pattern set and no fault
+coverage figure are handed over. The patterns above are protocol patterns
+only.
 
 3. MBIST
 ========

@@ -63,3 +63,70 @@ scan-capture-bad:
 	else \
 	  echo "scan-capture-bad: ERROR the check did not fail on $(SCAN_BAD_WRAPPER) (exit $$status)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# STIL patterns
+# ----------------------------------------------------------------------------
+STIL_WORK       ?= build/stil
+STIL_CPU        ?= 13
+STIL_FILE       ?= $(STIL_WORK)/ste_scan.stil
+STIL_RECORD_SIM ?= icarus
+STIL_REPLAY_SIM ?= verilator
+STIL_BAD        ?= swap
+STIL_BAD_CHAIN  ?= 4
+
+.PHONY: scan-stil scan-replay scan-replay-bad
+
+# The unload after the capture cannot be derived from the chain plan, so the
+# patterns are written twice: first with that unload masked, then with the
+# values a gate-level replay of the masked file records on the same netlist.
+scan-stil:
+	mkdir -p $(STIL_WORK)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(STIL_WORK)/netlist.v \
+	  taskset -c $(STIL_CPU) openroad -no_splash -exit flow/scan_sim/scan_netlist.tcl > $(STIL_WORK)/netlist.log 2>&1
+	taskset -c $(STIL_CPU) python3 flow/scan_sim/stil_write.py --chains $(SCAN_CHAINS) \
+	  --netlist $(STIL_WORK)/netlist.v --output $(STIL_WORK)/ste_scan_masked.stil
+	taskset -c $(STIL_CPU) python3 flow/scan_sim/stil_replay.py --stil $(STIL_WORK)/ste_scan_masked.stil \
+	  --netlist $(STIL_WORK)/netlist.v --work $(STIL_WORK)/record --cpu $(STIL_CPU) \
+	  --simulator $(STIL_RECORD_SIM) --record $(STIL_WORK)/capture_values.json
+	taskset -c $(STIL_CPU) python3 flow/scan_sim/stil_write.py --chains $(SCAN_CHAINS) \
+	  --netlist $(STIL_WORK)/netlist.v --capture-values $(STIL_WORK)/capture_values.json --output $(STIL_FILE)
+
+scan-replay:
+	taskset -c $(STIL_CPU) python3 flow/scan_sim/stil_replay.py --stil $(STIL_FILE) --db $(SCAN_DB) \
+	  --work $(STIL_WORK)/replay --cpu $(STIL_CPU) --simulator $(STIL_REPLAY_SIM)
+
+# STIL_BAD=swap writes the patterns from a plan copy with two cells of chain
+# STIL_BAD_CHAIN swapped. STIL_BAD=netlist replays STIL_FILE on a netlist copy
+# in which that chain skips one flop. STIL_BAD=expect replays a copy of
+# STIL_FILE with one expected bit of that chain flipped, so it is the only
+# case that reaches the simulation. The target passes only if the replay fails
+# on that chain, so a tool error (exit 2) does not count.
+scan-replay-bad:
+	mkdir -p $(STIL_WORK)/bad
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(STIL_WORK)/bad/netlist.v \
+	  taskset -c $(STIL_CPU) openroad -no_splash -exit flow/scan_sim/scan_netlist.tcl > $(STIL_WORK)/bad/netlist.log 2>&1
+ifeq ($(STIL_BAD),swap)
+	python3 tests/cases/stil_swap_cells.py --chains $(SCAN_CHAINS) --chain $(STIL_BAD_CHAIN) \
+	  --output $(STIL_WORK)/bad/swapped_chains.json
+	taskset -c $(STIL_CPU) python3 flow/scan_sim/stil_write.py --chains $(STIL_WORK)/bad/swapped_chains.json \
+	  --netlist $(STIL_WORK)/bad/netlist.v --output $(STIL_WORK)/bad/ste_scan.stil
+	cp $(STIL_WORK)/bad/netlist.v $(STIL_WORK)/bad/replayed.v
+else ifeq ($(STIL_BAD),expect)
+	python3 tests/cases/stil_flip_expect.py --stil $(STIL_FILE) --chain $(STIL_BAD_CHAIN) \
+	  --output $(STIL_WORK)/bad/ste_scan.stil
+	cp $(STIL_WORK)/bad/netlist.v $(STIL_WORK)/bad/replayed.v
+else
+	python3 tests/cases/scan_break_chain.py --netlist $(STIL_WORK)/bad/netlist.v --chains $(SCAN_CHAINS) \
+	  --chain $(STIL_BAD_CHAIN) --mode skip --output $(STIL_WORK)/bad/replayed.v
+	cp $(STIL_FILE) $(STIL_WORK)/bad/ste_scan.stil
+endif
+	taskset -c $(STIL_CPU) python3 flow/scan_sim/stil_replay.py --stil $(STIL_WORK)/bad/ste_scan.stil \
+	  --netlist $(STIL_WORK)/bad/replayed.v --work $(STIL_WORK)/bad/run --cpu $(STIL_CPU) \
+	  --simulator $(STIL_REPLAY_SIM) > $(STIL_WORK)/bad/stil_replay.log; \
+	status=$$?; cat $(STIL_WORK)/bad/stil_replay.log; \
+	if [ $$status -eq 1 ] && grep -Eq '^ +$(STIL_BAD_CHAIN) .* FAIL( |$$)' $(STIL_WORK)/bad/stil_replay.log; then \
+	  echo "scan-replay-bad: the replay failed on chain $(STIL_BAD_CHAIN) as intended"; \
+	else \
+	  echo "scan-replay-bad: ERROR the replay did not fail on chain $(STIL_BAD_CHAIN) (exit $$status)"; exit 1; \
+	fi

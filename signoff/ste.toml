@@ -154,6 +154,16 @@ command = "make final-check"
 says    = "ends on the synchronizer first stage"
 needs   = ["build/flow/results/asap7/ste/eco/6_final.odb"]
 
+# The pattern file is written by the own checks, which run beside sign-off,
+# so it exists only once make signoff has ended.
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/cases/make_bad_db.py --case chain_break --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
+command = "make scan-replay"
+says    = "ScanStructures do not match the netlist"
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb", "build/stil/ste_scan.stil"]
+release = true
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
