@@ -27,6 +27,7 @@ include tb/reset_x.mk
 include flow/macro_cones.mk
 include flow/report.mk
 include flow/views.mk
+include flow/mbist.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -69,7 +70,8 @@ signoff: flow-eco
 	test $$own_status -eq 0 -a $$signoff_status -eq 0 -a $$report_status -eq 0
 
 own-checks: bumps-check final-check macro-cones macro-cones-cases scan-sim scan-sim-bad \
-            scan-capture scan-capture-bad scan-stil scan-replay scan-replay-bad reset-x reset-x-bad check-cases
+            scan-capture scan-capture-bad scan-stil scan-replay scan-replay-bad \
+            mbist-replay mbist-replay-faults mbist-svf-bad reset-x reset-x-bad check-cases
 
 # worst paths from sign-off's parasitics, and the placed-design picture
 run-report: worst-paths picture-placed picture-ir

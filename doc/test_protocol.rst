@@ -465,7 +465,31 @@ because it was already 1, or that ``rst_n`` stopped the run.
 3.6 Machine-readable protocol
 -----------------------------
 
-.. Placeholder paragraph, to be completed with the SVF generator.
+The sequence of this section is handed over as an SVF program, written to
+``build/mbist/ste_mbist.svf`` by ``make mbist-svf`` from the instruction codes
+and register lengths of section 1. It resets the TAP, checks ``IDCODE``,
+writes ``MBIST_RUN`` with both backgrounds, waits 589 ``tck`` cycles in
+Run-Test/Idle and reads ``MBIST_STATUS`` with 0x000FFE expected under a full
+mask (busy 0, done 1, every pass bit set, no fail bit). The wait is the
+20,000-cycle limit at 830.08 MHz (602 ``tck`` cycles) less the 13 cycles of the
+status scans, so the status is captured 19,983 ``clk`` cycles after the
+start.
 
-The MBIST sequence of this section is also written in SVF to
-``build/mbist/ste_mbist.svf`` by ``make mbist-svf``.
+``make mbist-replay`` plays the program on the final routed netlist with the
+SRAM models, in Verilator without delays, through an own player of the SVF
+statements that the program uses (any other statement stops it). It compares
+every scan and prints each macro's pass and fail bit, with the bit order
+traced in the netlist from the status register through the MBIST controller
+to each collar's fail flag. The cycle count from the start to done is
+printed beside it. ``make mbist-replay-faults`` plants a stuck data bit in
+the models of two macros, and passes only if exactly those two read fail.
+``make mbist-svf-bad`` writes ``MBIST_RUN`` with a wrong code (0x5, which
+selects ``BYPASS``) and passes only if the replay fails.
+
+A replay with delays from the final layout was tried and not run to the end.
+``write_sdf`` at the slow corner gives a 52 MB file in 2.5 minutes, but the
+kit's Verilog models cover the RVT cells only (the netlist is almost all LVT),
+Icarus Verilog ignores their timing checks and takes only the typical value,
+and reading the file's interconnect section had not finished after nine
+minutes, so annotation alone would take well over an hour. Verilator reads no
+SDF. The timing of the MBIST run is sign-off's ``mbist`` mode.

@@ -164,6 +164,20 @@ says    = "ScanStructures do not match the netlist"
 needs   = ["build/flow/results/asap7/ste/eco/6_final.odb", "build/stil/ste_scan.stil"]
 release = true
 
+[[fault]]
+name    = "macro_stuck_bit"
+patch   = "tests/faults/macro_stuck_bit.patch"
+command = "make mbist-replay"
+says    = "failing macros (1 of 10): u_engine.u_order_store[2].u_sram.u_macro"
+needs   = ["build/flow/results/asap7/ste/eco/6_final.v"]
+
+[[fault]]
+name    = "svf_wrong_code"
+patch   = "tests/faults/svf_wrong_code.patch"
+command = "make mbist-replay"
+says    = "MISMATCH"
+needs   = ["build/flow/results/asap7/ste/eco/6_final.v"]
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
