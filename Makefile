@@ -74,7 +74,7 @@ own-checks: bumps-check final-check macro-cones macro-cones-cases scan-sim scan-
             mbist-replay mbist-replay-faults mbist-svf-bad reset-x reset-x-bad check-cases
 
 # worst paths from sign-off's parasitics, and the placed-design picture
-run-report: worst-paths picture-placed picture-ir
+run-report: worst-paths picture-placed picture-ir picture-routed
 
 # macro-cones reads the Liberty list of the flow's variables
 macro-cones: flow-vars

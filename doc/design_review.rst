@@ -133,3 +133,49 @@ table. Each held for the plan as written, and each fix is in the RTL.
      - Cancelled orders fill the store during a halt, when reclaim cannot run, and back-to-back sequences starve reclaim outside one.
      - An insert with no free entry waits for reclaim while cancelled entries remain, and reclaim runs while halted.
      - ``test=review``, case ``review_tombstone_fill`` (during a halt), and ``test=directed``, case ``case_r3_r4`` (outside one)
+
+3. Review of run R05
+====================
+
+A review of the routed layout and sign-off of run R05 found six more cases,
+listed in the following table. Runs are those of runs/runs.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - L1
+     - high
+     - In shift and capture the ten macros are in no chain. Their read data is unknown in the capture cycle and their address, write data and enables reach no flop, so the find-first that drives the level-table address, the bank select and the order-store read path of the pointer loop are neither controllable nor observable. In R05, 1.95% of the cells reach only macro inputs and 0.60% are fed only by macro outputs.
+     - An observe register in each SRAM wrapper captures the XOR of address, write data and enables in test mode and drives the read data in place of the macro (commit 06420cb). The shares fall to 0.43% and 0.00%.
+     - ``make macro-cones`` (flow/macro_cones.py, fails above 1%) on R05 and on the closing run; ``make scan-capture``, in which the values at every wrapper's inputs are unloaded from the chains after one capture
+   * - L2
+     - high
+     - Static drop on VDD is 2.65% against 2.4% at the top order-store macro, 28 um east of the nearest VDD bump column.
+     - The top grid is drawn from an assumed bump grid, offset from the block's origin as the specification's power section gives (VDD at x = 2.65 + 50i, y = 30.3 + 50j um, VSS at x = 27.65 + 50i, y = 5.3 + 50j um). Each bump line carries a bus of five 2 um M8 or M9 straps at 5 um pitch, so both rails cross on their bumps (commit e0cc41b). flow/bump_sources.py derives sign-off's source list from the grid and fails on a bump that lands off a crossing.
+     - Sign-off ``ir`` on the routed closing run R08: VDD 1.38%, VSS 1.42% against 2.4%. The VDD drop map is in that run's record.
+   * - L3
+     - medium
+     - Sign-off adds the specification's macro power (1.6 mW for each 256x64, 1.0 mW for each 256x32) to each macro's Liberty power, whose clock pin alone gives about 2.2 mW at 830 MHz. R05 counted 36.2 mW of macro power against the 12.4 mW of the specification.
+     - None in the design. The locked check is stricter than the requirement and stays so. The specification and the README say what is counted.
+     - Sign-off ``power`` in run R08: 50.1 mW in all, of which 36.2 mW is macro power as counted (power is recorded, not bounded). ``make power-compare`` gives the cascade workload beside the MBIST workload in the run record.
+   * - L4
+     - medium
+     - No spare cells and no ECO stage, so a late fix needs a new placement.
+     - flow/spares.tcl places 31 spare groups after global placement, each of two inverters, two NAND2, two NOR2, a buffer, an AO22 (the mux) and a flip-flop, with inputs tied low and every cell but the flip-flop set dont_touch (0.5% of the cells). flow/eco.tcl is a stage of every run on the routed database. It reads sign-off's slow and fast parasitics, repairs slew, load, setup and hold with 5 ps margins, routes the changed nets incrementally, fills and writes a new final database, and records what it changed in 6_eco.rpt.
+     - Run R08: 31 spare groups (279 cells) reported at global placement. 6_eco.rpt records one change (a cell swapped to a faster threshold voltage, slow-corner setup from +1.0 to +11.4 ps after the incremental route, 0 router markers), and sign-off reads the ECO stage's database.
+   * - L5
+     - medium
+     - The run records give no worst paths, and the README picture shows supply straps and routing more than the design.
+     - flow/worst_paths.tcl writes the five worst setup paths at the slow corner (func and capture) and the five worst hold paths at the fast corner, one corner a session, from sign-off's parasitics. flow/picture_placed.py draws the placed design with the macros labelled and the units coloured, without the supply mesh.
+     - ``make run-report`` after sign-off in run R08. The worst paths and the routed picture are in that run's record, and the placed picture is the README's.
+   * - L6
+     - low
+     - Hold is +1.4 ps at the fast corner in R05, on top of the 8 ps hold uncertainty, which leaves nothing for the drop in hold that flat timing at the top level can bring.
+     - The flow repairs hold to 20 ps (was 10 ps), and the ECO stage repairs hold again on sign-off's parasitics. No uncertainty or derate was added.
+     - Sign-off ``slack`` in run R08: worst hold +7.6 ps (func and mbist, fast corner), and +9.1 ps in shift and capture. Setup stays at +11.4 ps or more.

@@ -14,7 +14,7 @@ endif
 
 REPORT_RESULTS = $(FLOW_WORK)/results/asap7/ste/base
 
-.PHONY: worst-paths picture-placed picture-ir
+.PHONY: worst-paths picture-placed picture-ir picture-routed
 
 # ----------------------------------------------------------------------------
 # Worst paths
@@ -75,3 +75,15 @@ picture-ir:
 	  python3 flow/picture_ir.py --voltage $(SIGNOFF_OUT)/ir/$$net.voltage.csv --bumps signoff/ste.bumps.toml \
 	    --net $$net --out $(REPORT_WORK)/ste_$$(echo $$net | tr A-Z a-z)_drop.png; \
 	done
+
+# ----------------------------------------------------------------------------
+# Routed picture
+# ----------------------------------------------------------------------------
+ROUTED_GDS ?= $(FLOW_WORK)/results/asap7/ste/eco/6_final.gds
+
+picture-routed:
+	test -r $(ROUTED_GDS) || { echo "picture-routed: ERROR missing input $(ROUTED_GDS)"; exit 1; }
+	mkdir -p $(REPORT_WORK)
+	STE_GDS=$(ROUTED_GDS) STE_PICTURE=$(REPORT_WORK)/ste_routed.png \
+	  taskset -c $(REPORT_CPUS) openroad -no_splash -no_init -threads 1 -exit -python flow/picture_gds.py
+	test -s $(REPORT_WORK)/ste_routed.png

@@ -20,6 +20,9 @@ R02    3cc8fc3, 768   synthesis   --       --       --      --        --     10,
 R03    3412c5f        placement   +128.1   0        --      --        --     10,689      trial netlist placed
 R04    3412c5f        GDS         +86.2    0        +4.2    0         3      11,337      store macros spaced apart
 R05    3412c5f        GDS         +73.3    0        +1.4    0         0      11,340      IR drop on VDD left open
+R06    06420cb        GDS         -5.7     -26.3    +10.6   0         0      12,118      repair margins raised
+R07    06420cb        GDS         +8.8     0        +7.4    0         0      12,146      one macro a leaf net
+R08    06420cb        GDS         +11.4    0        +7.6    0         0      12,142      closing run
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 
 The area column is the synthesized chip area with macros, from the synthesis

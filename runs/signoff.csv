@@ -7,16 +7,16 @@ ste,bench_mbist_end_ns,8936
 ste,bench_mbist_start_ns,828
 ste,bench_print_to_election_cycles,7
 ste,bench_stop_interval_cycles,1
-ste,cell_area_um2,7230.7
+ste,cell_area_um2,7225.96
 ste,core_area_um2,21498.5
 ste,die_area_um2,22176.2
 ste,excepted_endpoints,1242
 ste,exceptions,42
-ste,hold_slack_ns,0.007443
+ste,hold_slack_ns,0.007616
 ste,max_delays_ns,1.205
 ste,period_ns,1.205
-ste,power_mw,50.116
-ste,setup_slack_ns,0.008822
+ste,power_mw,50.0976
+ste,setup_slack_ns,0.011409
 ste,synth_cells,57015
 ste,timed_endpoints,46890
-ste,wire_length_um,383302
+ste,wire_length_um,383024

@@ -128,6 +128,23 @@ from   = ["trst_n"]
 reason = "trst_n clears the TAP asynchronously, and IEEE 1149.1 holds TMS high while it rises, so the controller stays in Test-Logic-Reset whichever tck edge sees the release"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make views writes them from the final database; the text views are
+# committed under views/.
+[[rebuilt]]
+committed = "views/ste.lef"
+built     = "build/views/ste.lef"
+
+[[rebuilt]]
+committed = "views/ste_func_*.lib"
+built     = "build/views/ste_func_*.lib"
+
+[[rebuilt]]
+committed = "views/ste_*.sdc"
+built     = "build/views/ste_*.sdc"
+
+# ----------------------------------------------------------------------------
 # Project faults
 # ----------------------------------------------------------------------------
 # Each is planted in sign-off's copy of the project and its build. The
