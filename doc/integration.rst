@@ -16,12 +16,9 @@ long west edge and takes APB, TAP, scan, ``clk`` and ``rst_n`` on the south
 edge. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry the
 supply mesh.
 
-Figures that name run R07 come from the sign-off of run R07 (commit
-71b4954), the last routed run. Every other figure follows from the RTL, the
-constraints or the floorplan scripts. Run R07 passed every sign-off check
-except the IR drop check, which failed only because it still listed the VDD
-drop as an expected failure. The drop itself was within its limit on both
-rails.
+Figures that name run R08 come from the sign-off of run R08 (commit
+549d02e), the closing run, which passed every sign-off check. Every other
+figure follows from the RTL, the constraints or the floorplan scripts.
 
 2. Pins
 =======
@@ -162,23 +159,23 @@ block's drop, so it must fit in what the block leaves of 3% at 1.25 times the
 workload's power. At the block's limit nothing is left, so the chip's share is
 only the block's margin below 2.4%.
 
-The shares in run R07, which was built with the top grid of section 3.1, are
+The shares in run R08, which was built with the top grid of section 3.1, are
 given in the following table.
 
 ======  ==========================  =======================  ===========================
 Rail    Block drop at the workload  Block drop at 1.25x      Left for package and chip
 ======  ==========================  =======================  ===========================
-VDD     1.38% (9.69 mV)             1.73%                    1.27% (8.9 mV)
+VDD     1.38% (9.64 mV)             1.72%                    1.28% (8.9 mV)
 VSS     1.42% (9.92 mV)             1.77%                    1.23% (8.6 mV)
 ======  ==========================  =======================  ===========================
 
-In run R07 the worst drop of each rail lies at a clock buffer, at (35.75,
+In run R08 the worst drop of each rail lies at a clock buffer, at (35.75,
 8.91) um for VDD and at (66.91, 183.60) um for VSS.
 
 Sign-off adds the specification's macro power to the Liberty power of each
 macro, so it counts about three times the macro power of the specification
-(Goosefish-STE specification, section 8.3). The workload of run R07, the
-MBIST run, draws 50.12 mW at the typical corner, of which 36.23 mW is macro
+(Goosefish-STE specification, section 8.3). The workload of run R08, the
+MBIST run, draws 50.10 mW at the typical corner, of which 36.23 mW is macro
 power, so the drop above overstates the drop at the specification's power.
 
 3.4 Leakage and SLVT share
@@ -194,12 +191,12 @@ reported.
 =====================================  ======================  ======================
 Figure                                 One copy                Sixteen copies
 =====================================  ======================  ======================
-SLVT cells                             228 of 62,167 (0.37%)   3,648
+SLVT cells                             229 of 62,102 (0.37%)   3,664
 Standard-cell leakage, typical corner  0.08 mW                 1.3 mW
 Macro leakage, typical view            1.29 mW                 20.6 mW
 =====================================  ======================  ======================
 
-All figures in this table are from run R07. The cell count leaves out fill,
+All figures in this table are from run R08. The cell count leaves out fill,
 decap and tap cells and the macros.
 
 4. Clocks and resets
@@ -224,8 +221,8 @@ Clock      Frequency     Period     Source and use
 The block was signed off with a clock uncertainty of 36 ps for setup and 8 ps
 for hold, a derate of 5% on cells and nets, and 10% on the macros, which have
 a typical view only. Its port registers are clocked within 60 ps of the mean
-clock arrival (26.3 ps at the slow corner in run R07), and the clock-pin slew
-inside the block is at most 60 ps (59.1 ps at the typical corner in run R07).
+clock arrival (26.2 ps at the slow corner in run R08), and the clock-pin slew
+inside the block is at most 60 ps (51.8 ps at the typical corner in run R08).
 
 4.2 Resets
 ----------
@@ -353,10 +350,10 @@ The following rules apply to every model.
   pins and ``scan_en`` in those modes from the budgets of section 5.1, and the
   block's own sign-off covers its inside in all four modes. The TAP pins are
   in the functional mode and therefore in the models.
-* Hold margin is small. In run R07 the worst hold slack of the block was
-  +7.4 ps at the fast corner, on an APB data input, and flat timing at a top
-  level has read a block's hold 4 to 6 ps worse than the block alone. The
-  worst functional setup slack in run R07 was +43.8 ps at the slow corner.
+* Hold margin is small. In run R08 the worst hold slack of the block was
+  +7.6 ps at the fast corner, on an APB data input, and flat timing at the top
+  level can read it a few picoseconds worse than the block alone. The
+  worst functional setup slack in run R08 was +48.5 ps at the slow corner.
 
 6. Test integration of sixteen copies
 =====================================
@@ -391,7 +388,7 @@ between the two copies. The chip times it with the Liberty models.
 6.2 Scan
 --------
 
-The sixteen copies have 16 x 12 = 192 chains. In run R07 each chain holds 492
+The sixteen copies have 16 x 12 = 192 chains. In run R08 each chain holds 492
 or 493 flip-flops, including the 448 flip-flops of the SRAM observe registers
 (6 x 32 + 4 x 64), so a load at 100 MHz takes 4.93 us. Bringing every chain out
 needs 192 scan inputs and 192 scan outputs. Because the copies are identical,
@@ -418,6 +415,6 @@ own request. A read of all sixteen status registers takes 352 ``tck`` cycles
 (14 us), which is longer than the run itself, so a broadcast run is best read
 once after a fixed wait. A wait of 20,000 ``clk`` cycles (24.1 us) covers the
 bound of the specification. A broadcast run draws sixteen times the workload
-of one copy (50.12 mW each in run R07, 802 mW in all), which the chip's supply
+of one copy (50.10 mW each in run R08, 802 mW in all), which the chip's supply
 must carry, or the copies are started in groups. The sequences and the
 status bits are given in the Goosefish-STE test protocol, section 3.

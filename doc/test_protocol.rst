@@ -139,7 +139,7 @@ is the protocol's allowance for it.
 2.4 Chains
 ----------
 
-Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run R07
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run R08
 are given in the following table, with the clock branches in order from
 ``scan_in``. The branch ``mbist_clk`` is the gated clock of the MBIST
 controller and the collars, and ``pclk_tree`` is the output of the ``pclk``
@@ -162,7 +162,7 @@ Chain  Flops   Lockup latches   Clock branches from ``scan_in``
 11     493     0                ``clk``
 =====  ======  ===============  ==============================================================
 
-Run R07 holds 5,912 scanned flip-flops, 448 of them in the SRAM observe
+Run R08 holds 5,912 scanned flip-flops, 448 of them in the SRAM observe
 registers (6 x 32 + 4 x 64), and 2 lockup latches. A load therefore takes
 493 shift cycles. Each latch is a ``DLLx1``, clocked by the branch before it
 and transparent while that clock is low, and is placed beside the first
@@ -171,7 +171,7 @@ in chain 1 and ``u_apb.core_held`` in chain 9).
 
 The chains are stitched from the ``QN`` output of each flip-flop, so the data
 is inverted at every flip-flop. A bit leaves a chain of odd length inverted
-and a chain of even length as it entered. In run R07, chains 0 to 3 return
+and a chain of even length as it entered. In run R08, chains 0 to 3 return
 their input as it entered and chains 4 to 11 return it inverted. A flush
 pattern (0011 repeated) shifted through every chain checks this before the
 other patterns.
@@ -238,22 +238,22 @@ of section 2.2, the sequence of section 2.3 and the constants of section 2.5.
 
 The scan shift simulation (``make scan-sim``) set ``SCAN_MODE`` by the steps of
 section 2.1 and shifted a pseudo-random stream through all twelve chains of
-the routed netlist of run R07, in 693 shift cycles. Every chain measured its
+the routed netlist of run R08, in 693 shift cycles. Every chain measured its
 planned length, and the chains held 5,912 flip-flops, as many as the netlist's
 scan flip-flops. It ran without delays, so it shows connectivity, order and
 polarity, and the shift timing rests on sign-off's shift mode. The scan
 capture simulation (``make scan-capture``) loads the chains, applies one
 capture edge and unloads them, and checks every flip-flop and the inputs of
-every wrapper. On run R07 it checked all 5,912 flip-flops, every one clocked
+every wrapper. On run R08 it checked all 5,912 flip-flops, every one clocked
 in capture, with no unknown value and no mismatch, and the ten wrappers
 unloaded the values at their macro inputs. The two-edge sequence of section
 2.3 has not been simulated.
 
-In run R07, sign-off passed the shift and capture modes at the slow, typical
-and fast corners. The worst setup slack in capture was +8.8 ps at the slow
+In run R08, sign-off passed the shift and capture modes at the slow, typical
+and fast corners. The worst setup slack in capture was +11.4 ps at the slow
 corner, from ``u_engine.u_insert.probe_handle[0]`` to an observe register of
-order-store bank 0, and in shift +995.8 ps. The worst hold slack in both
-modes was +9.3 ps at the fast corner, from ``scan_in[1]`` to the first
+order-store bank 0, and in shift +997.0 ps. The worst hold slack in both
+modes was +9.1 ps at the fast corner, from ``scan_in[1]`` to the first
 flip-flop of chain 1.
 
 2.8 Machine-readable protocol
@@ -418,7 +418,7 @@ Macro  Instance                                      Master               Pass  
 9      ``u_engine.u_order_store[3].u_sram.u_macro``  ``fakeram_256x64``   11    21    87.500, 148.752
 =====  ============================================  ===================  ====  ====  ===============
 
-As an example, the fault run of the testbench in run R07, with a data bit
+As an example, the fault run of the testbench in run R08, with a data bit
 stuck at 1 in three macros and the solid background only, read 0x1889DE. That
 is busy 0, done 1, pass 0x277 and fail 0x188, so macros 3, 7 and 8 failed.
 
@@ -430,7 +430,7 @@ and the start add three cycles, and six drain cycles let the last read reach
 its fail flag, so the core sets done about 5,130 cycles (6.2 us) after
 Update-DR. Done then reaches the TAP through a two-stage synchronizer and the
 hold register, in three ``tck`` cycles. The testbench in the sign-off of run
-R07 measured the figures given in the following table, from Update-DR to the
+R08 measured the figures given in the following table, from Update-DR to the
 Capture-DR of the first status that showed done, so they include the poll
 interval.
 

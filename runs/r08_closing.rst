@@ -52,6 +52,7 @@ Placed cells                  62,102, cell area 7,226.0 um2
 Utilization                   57.0% (52.0% for the frozen netlist at the outline)
 Wire length                   383,024 um, 658,667 vias, 0 router markers, 0 DRC
 Power, MBIST run              50.10 mW, of which macros 36.23 mW as counted
+Power, sustained cascade      49.15 mW (``make power-compare``), below the MBIST run
 IR drop                       VDD 1.378% (9.64 mV), VSS 1.417% (9.92 mV), limit 2.4%
 Coverage                      99.7% of lines, 99.0% of branches
 Mutants                       28 of 30 (all), 18 of 20 (control)

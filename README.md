@@ -9,111 +9,138 @@ control that halts at a price band or an election count. The block is
 implemented flat in ASAP7 at 830.08 MHz (1,205 ps) with ten SRAM macros,
 muxed-D scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-![Routed layout](doc/pictures/ste_routed.png)
+![Placed design](doc/pictures/ste_placed.png)
 
-The picture shows the routed design of run R05 (105.3 x 210.6 um die), drawn
-by flow/picture.tcl: the order-store column at the east edge, the level tables
-along the north and south edges, the gateway and matcher pins on the west edge
-and the APB, TAP and scan pins on the south edge, under the power straps.
+The picture shows the placed design of run R08 (105.3 x 210.6 um die), drawn
+by flow/picture_placed.py without the supply mesh. Cells are coloured by their
+top-level unit and the ten macros are outlined and labelled. The order-store
+column is at the east edge, the level tables along the north and south edges,
+the gateway and matcher pins on the west edge and the APB, TAP and scan pins
+on the south edge. The routed picture and the static drop maps are in the run
+record (runs/r08_closing.rst).
 
 ## Status
 
-Run R07 (`make signoff` from a clean checkout of commit 71b4954, 14 threads)
-passed 27 checks and failed only `ir`, on a stale pending row: its drop was
-VDD 1.38% and VSS 1.42% against 2.4%. The row is removed at commit 9e77fd1,
-and a sign-off run with it removed has not been completed, so the design is
-not yet signed off. R07 figures: setup +8.8 ps (capture, SS), hold +7.4 ps
-(FF), clock slew 59.1 ps, power 50.1 mW, utilization 57.0%, 0 router
-markers, ECO stage 0 changes. The table below still gives run R05.
+Release 1.0 is commit 9b609b9. It is the design of run R08, whose
+`make signoff FLOW_CPUS=0-13 SIGNOFF_ARGS=--record`, from a clean checkout of
+commit 549d02e with build/ linked to an empty folder, ended in `SIGNOFF PASS`
+(28 checks passed, none pending). The release run R09 then ran on R08's
+build, at the release commit, whose changes since 549d02e touch no input of
+the flow: the STIL and SVF replays, `make views` and `signoff run
+signoff/ste.toml --release`, which ended in `SIGNOFF PASS` (31 checks passed; frozen, antenna and levels not applicable). Its record is
+runs/r09_release.rst, and R08's is runs/r08_closing.rst. signoff/pending is
+empty.
 
-The targets are compared with the measured results in the following table.
+The targets are compared with the closing run in the following table. Each
+figure is from run R08 (`make signoff` from a clean checkout of commit
+549d02e) unless its source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Print to first election | 8 cycles | 7 cycles | `signoff` bench, worst over all runs |
 | Stop interval within a level | 1 cycle | 1 cycle | as above |
 | Level step | 4 cycles | 3 cycles | as above |
-| MBIST run, TAP start to all passed | 20,000 cycles | 5,511 cycles | as above |
+| MBIST run, TAP start to all passed | 20,000 cycles | 5,511 cycles (5,130 in the SVF replay on the routed netlist) | as above, `make mbist-replay` |
 | Line and branch coverage | 90% each | 99.7% and 99.0%, no exclusions | `signoff` coverage |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff` mutants |
-| Synthesized instances | 50,000 planned, 100,000 locked ceiling | 52,269 (10 macros included) | synthesis report |
-| Slack, four modes, SS/TT/FF | not negative | setup +73.3 ps, hold +1.4 ps | `signoff` slack |
-| Clock-pin slew, port-register skew | 60 ps, 5% of the period | 47.6 ps, 11.2 ps | `signoff` clocks |
-| Core utilization | 52% at the outline | 52.0% at the outline, 53.2% routed | `signoff` placement |
-| SLVT share | at most 25% of cells | 0.42% (223 of 52,756) | flow/check_floorplan.py |
-| Scan chains | 12, lengths within 1% | 12 chains of 454 to 456 flops (0.44%), 2 lockup latches | flow/check_floorplan.py, `make scan-sim` |
-| Power, MBIST run (workload) | recorded | 48.21 mW | `signoff` power |
-| Power, sustained cascade | recorded | 47.78 mW, below the MBIST run | `make power-compare` |
-| Static IR drop | 2.4% | VDD 2.65%, VSS 2.30% | `signoff` ir |
-| Routing | no marker | 0 markers, 351,542 um of wire | `signoff` routing |
+| Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 18 of 20 (90%) | `signoff` mutants |
+| Synthesized cells | 100,000 locked ceiling | 57,015 (5,998 registers) | `signoff` size |
+| Die area | 22,177 um2 | 22,176 um2 (105.3 x 210.6 um, frozen) | `signoff` goals |
+| Slack, four modes, SS/TT/FF | not negative | setup +11.4 ps (capture, SS), +48.5 ps (func, SS), hold +7.6 ps (FF) | `signoff` slack |
+| Clock-pin slew, port-register skew | 60 ps, 5% of the period | 51.8 ps, 26.2 ps | `signoff` clocks |
+| Core utilization | 52% at the outline | 52.0% for the frozen netlist, 54.1% with scan at the floorplan, 57.0% routed | flow/check_floorplan.py |
+| SLVT share | at most 25% of cells | 0.37% (229 of 62,102) | flow/check_floorplan.py |
+| Scan chains | 12, lengths within 1% | 12 chains of 492 and 493 flops (0.20%), 2 lockup latches | flow/check_floorplan.py, `make scan-sim` |
+| Macro observability in test | share below 1% | 0.43% unobservable, 0.00% uncontrollable (1.95% and 0.60% before the observe registers) | `make macro-cones` |
+| Power, MBIST run (workload) | recorded | 50.10 mW, of which 36.23 mW macro power as sign-off counts it | `signoff` power |
+| Power, sustained cascade | recorded | 49.15 mW (run R08), below the MBIST run | `make power-compare` |
+| Static IR drop | 2.4% | VDD 1.38%, VSS 1.42% | `signoff` ir |
+| Routing, DRC, LVS | no marker | 0 router markers, 0 DRC, LVS clean by trace; 383,024 um of wire | `signoff` routing, drc, lvs |
+| Hand-off views | rebuilt equal | 8 of 8 equal (LEF, three Liberty models, four SDCs) | `signoff` rebuilt |
+| Project faults | each caught | 6 of 6 | `signoff` faults (release run) |
 
-The window size follows the sizing rule of the specification. The first
-synthesis counted 64,904 cells at 1,024 ticks, and the RTL of commit 3cc8fc3
-gave 58,660 at 1,024 and 52,269 at 768, so `WINDOW_TICKS` is 768 (runs R01 and
-R02).
-
-### RTL freeze
-
-The RTL is frozen at commit 3412c5f. Synthesis gives 52,269 instances
-(52,259 cells and 10 macros) at `WINDOW_TICKS` = 768, and 52% utilization
-gives a die of 105.300 x 210.600 um and a core of 103.140 x 208.440 um. After
-the freeze, an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+Sign-off counts each macro at the specification's figure (1.6 mW for a
+256x64, 1.0 mW for a 256x32) on top of its Liberty power, whose clock pin
+alone gives about 2.2 mW at 830 MHz. The specification's figures alone give
+12.4 mW for the ten macros, so the locked power figure is stricter than the
+requirement, and it is kept so. The starting utilization of the frozen
+netlist at the outline is 52.0%. The SRAM observe registers, scan, spares,
+the clock tree and repair take it to 57.0% routed.
 
 ### Closed
 
-- Specification (doc/plan.rst, doc/interface.rst) and the review table
-  (doc/design_review.rst), with findings R10 and R11 covered by runs R04 and R05.
-- Python transaction model with its own tests (model/).
-- Full RTL at the chosen size, every unit and macro (rtl/).
-- Self-checking testbench of eleven runs, with the four figures within their
-  goals, 99.7% line and 99.0% branch coverage, and mutants above their bars.
-- Constraints of the four modes (constraints/).
-- Floorplan generator, power grid, scan replacement and stitching, clock tree,
-  routing, fill and GDS (flow/).
-- The project's own checks: the scan shift simulation (`make scan-sim`), the
-  four-state reset simulation (`make reset-x`), the database check of chains,
-  SLVT share, utilization, pins and macros (flow/check_floorplan.py), and the
-  bump list check. Each has a bad case that it is seen to fail on
-  (`make scan-sim-bad`, `make reset-x-bad`, `make check-cases`).
-- In run R05, every sign-off check but IR drop passed, among them slack,
-  clocks, electrical, sdc, constrained, exceptions, crossings, structure,
-  equiv, rtl, gatesim, power, routing, drc (49 of 242 windows) and lvs (by
-  trace, since the kit has no LVS deck). runs/signoff.csv holds its figures.
-- The misses of run R04 (unlisted format fields, a chain ending on a reset
-  synchronizer, three M4 spacing markers at the store column) were mended in
-  run R05.
+- Specification (doc/plan.rst), interface (doc/interface.rst, with the
+  outcome wherever requests meet on one address or resource), integration
+  notes (doc/integration.rst) and test protocol (doc/test_protocol.rst).
+- The review table (doc/design_review.rst), with the findings of the review
+  of run R05 (L1 to L6) covered by run R08.
+- Python transaction model with its own tests (model/), full RTL at the
+  chosen size (rtl/), self-checking testbench with the four figures within
+  their goals, coverage and mutants above their bars.
+- Flow from RTL to GDS with the bump-aligned top grid, spare cell groups,
+  one macro a clock leaf, and a scripted ECO stage on the routed database
+  (flow/eco.tcl, 6_eco.rpt records every change, one in R08).
+- `SIGNOFF PASS` from a clean checkout (run R08), with the figures of
+  runs/signoff.csv.
+- The project's own checks, each seen to fail on its bad case: the scan
+  shift and capture simulations, the STIL and SVF replays, the four-state
+  reset simulation, the database check of chains, lockup latches, SLVT
+  share, utilization, pins and macros, the macro cone report, the bump list,
+  the LEF pin check and the Liberty read-back.
+- Hand-off views (`make views`) and the machine-readable protocols: STIL for
+  scan, replayed through every chain with one capture, and SVF for MBIST,
+  replayed on the routed netlist with every macro passing and exactly two
+  planted macro faults failing.
+- Six project faults under `[[fault]]` in signoff/ste.toml, each caught.
 
 ### Open
 
-- Static IR drop on VDD is 2.65% against 2.4%, at the top order-store macro,
-  28 um east of the nearest VDD bump column (signoff/pending). The VDD bumps sit
-  on alternate M9 straps, which leaves the east 38 um of the die without one.
-  Bump rows centred on the die but off the M8 crossings gave 6.59% on the
-  database of run R04, since the thin M9 then carries the current to the next
-  via. A mesh whose crossings fall on a bump grid centred on the die is the
-  next change to try.
-- The worst hold slack is 1.4 ps at the fast corner. Flat timing at a top level
-  has read a block's hold 4 to 6 ps worse than the block alone, so hold needs
-  margin before integration.
-- Two mutants survive, and no test at the ports is known to reach them. One
-  corrupts the tail that the sell sweep reads ahead, which only a halt
-  write-back of a crossed level stores, and the walk empties that level
-  before any insert reads the tail. The other adds idle reads on a buy
-  level-table bank, whose data no unit takes.
+- Two mutants survive in the SRAM wrappers' observe logic (an XOR bit of
+  the observe input in a 256x64 and in a 256x32 wrapper). The observe
+  register reaches the ports only through a scan chain, which the RTL
+  benches do not have. The gate-level capture case (`make scan-capture`)
+  unloads every wrapper's observe register, but with one pattern, and no
+  RTL test reaches these bits.
+- Two older mutants survive. One corrupts the tail that the sell sweep reads
+  ahead, which only a halt write-back of a crossed level stores, and the
+  walk empties that level before any insert reads the tail. The other adds
+  idle reads on a buy level-table bank, whose data no unit takes.
+- Behaviours that the interface specification states but that a user may
+  not expect: a halt clear in the same cycle as a new limit drops the halt,
+  elections in the two cycles after a clear while not halted are counted in
+  no cascade, and an ELECT_LIMIT lowered below the open cascade's count lets
+  one more election through (doc/interface.rst, sections 5.5 and 6.2).
+- No ATPG pattern set and no fault coverage figure are handed over, since no
+  pattern generator is installed. The STIL holds protocol patterns only, and
+  its capture unload is recorded by a replay of the same netlist, not
+  predicted.
+- The replays and gate simulations run without delays. A timing simulation
+  of the MBIST replay with SDF from the final layout was tried and not run
+  to the end: the kit's Verilog models cover RVT cells only (the netlist is
+  almost all LVT), Icarus Verilog ignores their timing checks, and reading
+  the SDF's interconnect section alone would take well over an hour. The
+  timing of the MBIST run is sign-off's `mbist` mode.
+- The slow-corner Liberty model, read back in a wrapper, agrees with flat
+  timing of the block within 7.6 ps at the gateway and matcher inputs and
+  within 10.0 ps at the acknowledgment and election outputs (underated, run
+  R09). The outputs differ by more than a few picoseconds, because the
+  model's clock pin carries none of the wire load of the block's clock net.
+- The release run did not rebuild the flow from a clean checkout at the
+  release commit. Run R08's `make signoff` from a clean checkout of 549d02e,
+  whose flow inputs the release commit leaves unchanged, stands for it, and
+  the views that the release run rebuilt compared equal.
+- Margins are thin: hold +7.6 ps at the fast corner, and setup +11.4 ps in
+  capture on the probe-handle paths into the order-store observe registers.
 - The SRAM timing views are typical only, so every path through a macro and
-  the macro power are estimates.
-- The DRC deck ran on 49 of the die's 242 windows, as sign-off draws them.
-- The scan shift simulation runs without delays, so it shows connectivity,
-  order and polarity, not shift timing, which sign-off's shift mode covers.
-  The reset simulation runs on the RTL with idle inputs.
+  the macro power are estimates. The DRC deck ran on 49 of the die's 242
+  windows, as sign-off draws them. The reset simulation runs on the RTL with
+  idle inputs.
 
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
-platform, Yosys with its slang front end, OpenROAD, Verilator, Icarus Verilog,
-Python 3 and GNU make. Nothing else is fetched.
+platform, Yosys with its slang front end, OpenROAD and OpenSTA, Verilator,
+Icarus Verilog, Python 3 and GNU make. Nothing else is fetched.
 
 ## Test command
 
@@ -123,20 +150,42 @@ This runs the model's tests, `signoff run signoff/ste.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 scan stitching and the constraint, macro and supply checks, the database check
 of floorplan, pins and chains, and `signoff run --early` on the placed
-database. CI runs it through .ci/run.
+database. CI runs it through .ci/run (19 minutes at commit ed30d3c on this
+machine).
 
-## Sign-off command
+## Sign-off, views and release
 
-    make signoff FLOW_CPUS=0-7
+    make signoff FLOW_CPUS=0-13 SIGNOFF_ARGS=--record
+    make views
+    signoff run signoff/ste.toml --release --out build/signoff/release
 
-This rebuilds the flow from the checkout to GDS, runs the project's own checks
-(`make own-checks`) and then `signoff run signoff/ste.toml` in full. Run R05
-took just under two hours for the flow on eight cores, more than half of it in
-detailed routing, and 15 minutes for the sign-off run. That run was built by
-`make flow-final` in a folder of its own from the synthesis of run R04, and
-the own checks and the sign-off command were run on it one by one; one
-`make signoff` from a clean checkout has not been run yet. `make power-compare` gives the power of the sustained cascade
-beside that of the MBIST run, the sign-off workload.
+`make signoff` rebuilds the flow from the checkout to GDS, runs the ECO stage
+on the routed database, then runs `signoff run signoff/ste.toml` and the
+project's own checks (`make own-checks`) side by side, and ends with the run
+report (`make run-report`: worst paths, placed picture, drop maps). The flow
+repeats exactly only at the same thread count, which `FLOW_CPUS` sets (14 for
+every figure here). Run R08 took 2 h 45 min for all of it.
+
+`make views` writes the hand-off views into build/views from the ECO stage's
+final database and sign-off's parasitics, as given in the following table.
+
+| View | File in build/views | Committed |
+|---|---|---|
+| GDS with fill | ste.gds | no |
+| Netlist for simulation and equivalence | ste.v | no |
+| Netlist with taps, fill and spares, for LVS at the top | ste_lvs.v | no |
+| LEF abstract (M1 to M7 blocked, supply pins on the M8 and M9 straps) | ste.lef | views/ste.lef |
+| Liberty timing model, func mode, slow, typical and fast | ste_func_ss.lib, ste_func_tt.lib, ste_func_ff.lib | views/ |
+| SPEF, slow and fast (sign-off's extraction) | ste_ss.spef, ste_ff.spef | no |
+| SDC of each mode with resolved values | ste_func.sdc, ste_shift.sdc, ste_capture.sdc, ste_mbist.sdc | views/ |
+
+Each committed view carries a header naming its generator and the last
+commit of the design and flow that it was made from, and sign-off's `rebuilt`
+check compares it with the one just built. `make check-lef` reads the LEF
+back against the frozen pin plan (`make check-lef-bad` fails on two swapped
+pins), and `make check-liberty-model` times the slow model in a wrapper
+against flat timing of the block. doc/integration.rst tells how to use them,
+and doc/test_protocol.rst gives the scan and MBIST protocols.
 
 ## Layout of the repository
 
@@ -146,8 +195,10 @@ beside that of the MBIST run, the sign-off workload.
 | tb/ | self-checking testbench, SRAM models and the four-state reset simulation |
 | model/ | Python transaction model and its tests |
 | constraints/ | one SDC for each mode, with shared port budgets |
-| flow/ | ORFS configuration, floorplan and bump generators, scan stitching, Tcl hooks, checks and the scan shift simulation |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, review table, layout picture |
+| flow/ | ORFS configuration, floorplan and bump generators, scan stitching, Tcl hooks, ECO stage, views, checks, scan and MBIST replays |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
+| views/ | committed LEF, Liberty and SDC views |
+| doc/ | specification, interface, integration notes, test protocol, review table, pictures |
 | runs/ | table of runs, a record of each run that decided something, and the recorded sign-off figures |
 | tests/cases/ | generators of the bad inputs that the project's own checks must fail on |
+| tests/faults/ | patches that sign-off's `faults` check plants |
