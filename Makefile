@@ -18,7 +18,7 @@ SIGNOFF_OUT  = build/signoff/ste
 
 .DEFAULT_GOAL := test
 .PHONY: test model-test bench mutants early signoff own-checks run-report flow-vars final-check \
-        bumps-check power-compare clean
+        bumps-check bumps-check-bad power-compare clean
 
 include flow/flow.mk
 include flow/scan_sim.mk
@@ -69,7 +69,7 @@ signoff: flow-eco
 	echo "own checks: exit $$own_status; signoff: exit $$signoff_status; run report: exit $$report_status"; \
 	test $$own_status -eq 0 -a $$signoff_status -eq 0 -a $$report_status -eq 0
 
-own-checks: bumps-check final-check macro-cones macro-cones-cases scan-sim scan-sim-bad \
+own-checks: bumps-check bumps-check-bad final-check macro-cones macro-cones-cases scan-sim scan-sim-bad \
             scan-capture scan-capture-bad scan-stil scan-replay scan-replay-bad \
             mbist-replay mbist-replay-faults mbist-svf-bad reset-x reset-x-bad check-cases
 
@@ -93,6 +93,16 @@ bumps-check:
 	mkdir -p build/signoff
 	python3 flow/bump_sources.py --db $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/ste.bumps.toml
 	diff signoff/ste.bumps.toml build/signoff/ste.bumps.toml
+
+# A bump list with one bump moved must differ from the one the grid gives.
+bumps-check-bad: bumps-check
+	mkdir -p build/signoff/cases
+	python3 tests/cases/bumps_move.py --bumps signoff/ste.bumps.toml --out build/signoff/cases/ste.bumps.toml
+	if diff -q build/signoff/cases/ste.bumps.toml build/signoff/ste.bumps.toml; then \
+	  echo "bumps-check-bad: ERROR the moved bump was not seen"; exit 1; \
+	else \
+	  echo "bumps-check-bad: the moved bump was seen"; \
+	fi
 
 # Power of the MBIST run (the sign-off workload) and of the sustained cascade
 power-compare:

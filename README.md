@@ -84,8 +84,10 @@ the clock tree and repair take it to 57.0% routed.
 - The project's own checks, each seen to fail on its bad case: the scan
   shift and capture simulations, the STIL and SVF replays, the four-state
   reset simulation, the database check of chains, lockup latches, SLVT
-  share, utilization, pins and macros, the macro cone report, the bump list,
-  the LEF pin check and the Liberty read-back.
+  share, utilization, pins and macros, the macro cone report, the bump list
+  (`make bumps-check-bad`, added after run R09 and run on R08's build) and
+  the LEF pin check. The Liberty read-back compares slacks within a
+  tolerance and has no bad case.
 - Hand-off views (`make views`) and the machine-readable protocols: STIL for
   scan, replayed through every chain with one capture, and SVF for MBIST,
   replayed on the routed netlist with every macro passing and exactly two
