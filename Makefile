@@ -15,6 +15,7 @@ CASE_WORK    = $(FLOW_WORK)
 MACRO_DB     = $(PLACED_DB)
 PATHS_DB     = $(FINAL_DB)
 SIGNOFF_OUT  = build/signoff/ste
+VIEWS_SIGNOFF = build/signoff/views-input
 
 .DEFAULT_GOAL := test
 .PHONY: test model-test bench mutants early signoff own-checks run-report flow-vars final-check \
@@ -59,9 +60,14 @@ early: flow-global-place flow-check
 # Every result is rebuilt from the checkout, the ECO stage included, and
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
 # project's own checks run beside the sign-off command, and the target fails
-# if either failed.
+# if either failed. The hand-off views are built first, from a sign-off run
+# of the final database's parasitics alone, since sign-off's rebuilt check
+# compares the committed views with them.
 signoff: flow-eco
 	mkdir -p build/signoff
+	$(SIGNOFF) --only parasitics --out $(VIEWS_SIGNOFF) > build/signoff/views-input.log 2>&1 \
+	  || { tail -20 build/signoff/views-input.log; exit 1; }
+	$(MAKE) --no-print-directory views SIGNOFF_OUT=$(VIEWS_SIGNOFF)
 	$(MAKE) --no-print-directory -k own-checks > build/signoff/own-checks.log 2>&1 & own_checks=$$!; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); signoff_status=$$?; \
 	wait $$own_checks; own_status=$$?; cat build/signoff/own-checks.log; \

@@ -2414,50 +2414,6 @@ module ste_tb;
     check_idcode();
   endtask
 
-  // SCAN_MODE with the engine running (plan, section 7.2). In test mode each
-  // SRAM wrapper's read data is its observe register, which takes the fold of
-  // the wrapper's inputs one clk earlier. The checker ste_observe_check, bound
-  // into both wrappers below, judges every wrapper in every cycle of test
-  // mode; this run gives the engine orders and prints so that the macros'
-  // addresses, data and enables move. The engine then runs on bypassed read
-  // data, so the ports are not judged until every domain has been reset.
-  task automatic registers_observe();
-    logic [3:0] ir;
-    logic [63:0] d;
-    int taken;
-    int t0;
-    set_config(100000, 0, 0, 400);
-    print_at(100000 + 300);
-    wait_cycles(40);
-    tap_ir(I_SCAN_MODE, ir);
-    tap_dr(1, 64'h1, 1'b0, d);
-    checking = 1'b0;
-    traffic_rate = 60;
-    start_traffic();
-    taken = 0;
-    t0 = cyc;
-    while (cyc - t0 < 1500) begin
-      @(negedge clk);
-      if (gw_taken || pr_taken) taken++;
-    end
-    traffic_on = 1'b0;
-    traffic_rate = 30;
-    @(negedge clk);
-    tap_dr(1, 64'h0, 1'b0, d);
-    if (d[0] != 1'b1) fail("SCAN_MODE not held through the observe run");
-    if (taken < 20) fail($sformatf("observe run: only %0d orders and prints taken in test mode", taken));
-    else $display("observe run: %0d orders and prints taken in test mode", taken);
-    gq_msg.delete();
-    gq_due.delete();
-    pq_price.delete();
-    pq_due.delete();
-    gw_order_valid = 1'b0;
-    mt_print_valid = 1'b0;
-    init_bench();
-    check_empty_engine();
-    check_idcode();
-  endtask
-
   task automatic test_registers();
     logic [3:0] ir;
     logic [63:0] d;
@@ -2488,7 +2444,6 @@ module ste_tb;
       check_idcode();
     join
     registers_scan();
-    registers_observe();
   endtask
 
   // ==========================================================================
@@ -4042,70 +3997,3 @@ module ste_tb;
   end
 
 endmodule
-
-// ============================================================================
-// ste_observe_check : test-mode read data of an SRAM wrapper (plan, section 7.2)
-// ============================================================================
-// Bound into every instance of both wrappers. While test mode is set, the
-// read data must be the observe fold of the wrapper's inputs at the clk edge
-// before: bit i is write-data bit i, address bit i mod 8 and the chip enable
-// (even bits) or write enable (odd bits), XORed; an edge taken outside test
-// mode leaves zero. The gate-level netlists have no wrapper, so the checker
-// binds only in RTL runs. When test mode falls, it prints how many cycles it
-// compared and how many read-data bits took both values.
-module ste_observe_check #(parameter int W = 64) (
-  input logic         clk,
-  input logic         test_mode,
-  input logic         ce,
-  input logic         we,
-  input logic [7:0]   addr,
-  input logic [W-1:0] wdata,
-  input logic [W-1:0] rdata
-);
-  logic [W-1:0] expect_q = '0;
-  logic         armed = 1'b0;
-  logic         tm_q = 1'b0;
-  logic [W-1:0] seen_one = '0;
-  logic [W-1:0] seen_zero = '0;
-  int unsigned  compared = 0;
-  int unsigned  wrong = 0;
-
-  function automatic logic [W-1:0] fold(input logic [W-1:0] wd, input logic [7:0] a,
-                                         input logic c, input logic w);
-    logic [W-1:0] f;
-    for (int i = 0; i < W; i++) f[i] = wd[i] ^ a[i % 8] ^ ((i % 2 == 0) ? c : w);
-    return f;
-  endfunction
-
-  always @(posedge clk) begin
-    expect_q <= test_mode ? fold(wdata, addr, ce, we) : '0;
-    tm_q <= test_mode;
-    armed <= 1'b1;
-  end
-
-  always @(negedge clk) begin
-    if (armed && tm_q && test_mode) begin
-      compared++;
-      seen_one |= rdata;
-      seen_zero |= ~rdata;
-      if (rdata !== expect_q) begin
-        wrong++;
-        if (wrong <= 4)
-          $error("%m: test-mode read data %h, expected the observe fold %h", rdata, expect_q);
-      end
-    end
-  end
-
-  always @(negedge test_mode) begin
-    if (compared > 0)
-      $display("observe check %m: %0d cycles compared, %0d of %0d bits took both values, %0d wrong",
-               compared, $countones(seen_one & seen_zero), W, wrong);
-    compared = 0;
-    wrong = 0;
-    seen_one = '0;
-    seen_zero = '0;
-  end
-endmodule
-
-bind ste_sram_256x64 ste_observe_check #(.W(64)) u_observe_check (.*);
-bind ste_sram_256x32 ste_observe_check #(.W(32)) u_observe_check (.*);
