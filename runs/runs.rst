@@ -22,7 +22,8 @@ R04    3412c5f        GDS         +86.2    0        +4.2    0         3      11,
 R05    3412c5f        GDS         +73.3    0        +1.4    0         0      11,340      IR drop on VDD left open
 R06    06420cb        GDS         -5.7     -26.3    +10.6   0         0      12,118      repair margins raised
 R07    06420cb        GDS         +8.8     0        +7.4    0         0      12,146      one macro a leaf net
-R08    06420cb        GDS         +11.4    0        +7.6    0         0      12,142      released as 1.0 (R09)
+R08    06420cb        GDS         +11.4    0        +7.6    0         0      12,142      closing run
+R10    06420cb        GDS         +11.4    0        +7.6    0         0      12,142      R08 repeated, release 1.0
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 
 The area column is the synthesized chip area with macros, from the synthesis
@@ -30,5 +31,8 @@ report, up to R03, and the placed cell and macro area from sign-off after it.
 Overflow is global routing's, and DRC counts the detailed router's markers as
 sign-off's routing check reads them.
 
-Run R09 is the release sign-off of version 1.0 on the build of run R08
-(runs/r09_release.rst). It ran no stage of the flow, so it has no row.
+Run R09 was a first release sign-off on the build of run R08
+(runs/r09_release.rst). It ran no stage of the flow, so it has no row. Run
+R10 rebuilt R08's design from a clean checkout on a new machine, with every
+stage database and recorded figure equal, and is the release sign-off of
+version 1.0 (runs/r10_release.rst).

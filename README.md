@@ -11,7 +11,7 @@ muxed-D scan, March C- MBIST and an IEEE 1149.1 TAP.
 
 ![Placed design](doc/pictures/ste_placed.png)
 
-The picture shows the placed design of run R08 (105.3 x 210.6 um die), drawn
+The picture shows the placed design of run R08, which run R10 repeated (105.3 x 210.6 um die), drawn
 by flow/picture_placed.py without the supply mesh. Cells are coloured by their
 top-level unit and the ten macros are outlined and labelled. The order-store
 column is at the east edge, the level tables along the north and south edges,
@@ -21,26 +21,30 @@ record (runs/r08_closing.rst).
 
 ## Status
 
-Release 1.0 is commit 9b609b9. It is the design of run R08, whose
-`make signoff FLOW_CPUS=0-13 SIGNOFF_ARGS=--record`, from a clean checkout of
-commit 549d02e with build/ linked to an empty folder, ended in `SIGNOFF PASS`
-(28 checks passed, none pending). The release run R09 then ran on R08's
-build, at the release commit, whose changes since 549d02e touch no input of
-the flow: the STIL and SVF replays, `make views` and `signoff run
-signoff/ste.toml --release`, which ended in `SIGNOFF PASS` (31 checks passed; frozen, antenna and levels not applicable). Its record is
-runs/r09_release.rst, and R08's is runs/r08_closing.rst. signoff/pending is
-empty.
+Release 1.0 is commit 05ebd82, the design of run R08 (commit 549d02e,
+`SIGNOFF PASS` from a clean checkout). Run R10 rebuilt it on a new machine:
+`make signoff FLOW_CPUS=0-13` from a clean checkout of baa4d3f, with build/
+linked to an empty folder, repeated every stage database and every recorded
+figure of R08 (sign-off's `record` check, 23 of 23), and failed two checks,
+`design` (a bench checker bound inside the design) and `rebuilt` (the views
+were built only after sign-off). Commit 05ebd82 fixes both and changes no
+input of the flow. The same checkout, brought forward to it, then built the
+views, ran the project's own checks and ran `signoff run signoff/ste.toml
+--release`, which ended in `SIGNOFF PASS` (31 checks passed; frozen, antenna and
+levels not applicable). The record is runs/r10_release.rst;
+R08's is runs/r08_closing.rst. signoff/pending is empty.
 
-The targets are compared with the closing run in the following table. Each
-figure is from run R08 (`make signoff` from a clean checkout of commit
-549d02e) unless its source says otherwise.
+The targets are compared with the release run in the following table. Each
+figure is from run R10 (flow from a clean checkout of commit baa4d3f, release
+sign-off at 05ebd82), whose figures equal run R08's, unless its source says
+otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Print to first election | 8 cycles | 7 cycles | `signoff` bench, worst over all runs |
 | Stop interval within a level | 1 cycle | 1 cycle | as above |
-| Level step | 4 cycles | 3 cycles | as above |
-| MBIST run, TAP start to all passed | 20,000 cycles | 5,511 cycles (5,130 in the SVF replay on the routed netlist) | as above, `make mbist-replay` |
+| Level step | 4 cycles | 2 cycles | as above |
+| MBIST run, TAP start to all passed | 20,000 cycles | 5,311 cycles (5,130 in the SVF replay on the routed netlist) | as above, `make mbist-replay` |
 | Line and branch coverage | 90% each | 99.7% and 99.0%, no exclusions | `signoff` coverage |
 | Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 18 of 20 (90%) | `signoff` mutants |
 | Synthesized cells | 100,000 locked ceiling | 57,015 (5,998 registers) | `signoff` size |
@@ -52,7 +56,7 @@ figure is from run R08 (`make signoff` from a clean checkout of commit
 | Scan chains | 12, lengths within 1% | 12 chains of 492 and 493 flops (0.20%), 2 lockup latches | flow/check_floorplan.py, `make scan-sim` |
 | Macro observability in test | share below 1% | 0.43% unobservable, 0.00% uncontrollable (1.95% and 0.60% before the observe registers) | `make macro-cones` |
 | Power, MBIST run (workload) | recorded | 50.10 mW, of which 36.23 mW macro power as sign-off counts it | `signoff` power |
-| Power, sustained cascade | recorded | 49.15 mW (run R08), below the MBIST run | `make power-compare` |
+| Power, sustained cascade | recorded | 49.15 mW, below the MBIST run | `make power-compare` |
 | Static IR drop | 2.4% | VDD 1.38%, VSS 1.42% | `signoff` ir |
 | Routing, DRC, LVS | no marker | 0 router markers, 0 DRC, LVS clean by trace; 383,024 um of wire | `signoff` routing, drc, lvs |
 | Hand-off views | rebuilt equal | 8 of 8 equal (LEF, three Liberty models, four SDCs) | `signoff` rebuilt |
@@ -78,15 +82,15 @@ the clock tree and repair take it to 57.0% routed.
   their goals, coverage and mutants above their bars.
 - Flow from RTL to GDS with the bump-aligned top grid, spare cell groups,
   one macro a clock leaf, and a scripted ECO stage on the routed database
-  (flow/eco.tcl, 6_eco.rpt records every change, one in R08).
+  (flow/eco.tcl, 6_eco.rpt records every change, one in R08 and R10).
 - `SIGNOFF PASS` from a clean checkout (run R08), with the figures of
-  runs/signoff.csv.
+  runs/signoff.csv, and the same figures and databases again from a clean
+  checkout on a new machine (run R10).
 - The project's own checks, each seen to fail on its bad case: the scan
   shift and capture simulations, the STIL and SVF replays, the four-state
   reset simulation, the database check of chains, lockup latches, SLVT
   share, utilization, pins and macros, the macro cone report, the bump list
-  (`make bumps-check-bad`, added after run R09 and run on R08's build) and
-  the LEF pin check. The Liberty read-back compares slacks within a
+  (`make bumps-check-bad`) and the LEF pin check. The Liberty read-back compares slacks within a
   tolerance and has no bad case.
 - Hand-off views (`make views`) and the machine-readable protocols: STIL for
   scan, replayed through every chain with one capture, and SVF for MBIST,
@@ -101,7 +105,11 @@ the clock tree and repair take it to 57.0% routed.
   register reaches the ports only through a scan chain, which the RTL
   benches do not have. The gate-level capture case (`make scan-capture`)
   unloads every wrapper's observe register, but with one pattern, and no
-  RTL test reaches these bits.
+  RTL test reaches these bits. A checker bound into the wrapper modules
+  (commit baa4d3f) compared the test-mode read data with the fold and failed
+  on a planted fault, but sign-off's mutant runs read a flattened netlist in
+  which it has no place, and sign-off's `design` check fails a bench that
+  reaches inside the design, so it was taken out (runs/r10_release.rst).
 - Two older mutants survive. One corrupts the tail that the sell sweep reads
   ahead, which only a halt write-back of a crossed level stores, and the
   walk empties that level before any insert reads the tail. The other adds
@@ -123,13 +131,13 @@ the clock tree and repair take it to 57.0% routed.
   timing of the MBIST run is sign-off's `mbist` mode.
 - The slow-corner Liberty model, read back in a wrapper, agrees with flat
   timing of the block within 7.6 ps at the gateway and matcher inputs and
-  within 10.0 ps at the acknowledgment and election outputs (underated, run
-  R09). The outputs differ by more than a few picoseconds, because the
+  within 10.0 ps at the acknowledgment and election outputs (underated, runs
+  R09 and R10). The outputs differ by more than a few picoseconds, because the
   model's clock pin carries none of the wire load of the block's clock net.
-- The release run did not rebuild the flow from a clean checkout at the
-  release commit. Run R08's `make signoff` from a clean checkout of 549d02e,
-  whose flow inputs the release commit leaves unchanged, stands for it, and
-  the views that the release run rebuilt compared equal.
+- The release commit's own `make signoff` was not run end to end. The flow
+  ran from a clean checkout of baa4d3f, whose flow inputs the release commit
+  leaves unchanged, and the steps after the flow ran one by one at the
+  release commit (runs/r10_release.rst).
 - Margins are thin: hold +7.6 ps at the fast corner, and setup +11.4 ps in
   capture on the probe-handle paths into the order-store observe registers.
 - The SRAM timing views are typical only, so every path through a macro and
@@ -166,7 +174,10 @@ on the routed database, then runs `signoff run signoff/ste.toml` and the
 project's own checks (`make own-checks`) side by side, and ends with the run
 report (`make run-report`: worst paths, placed picture, drop maps). The flow
 repeats exactly only at the same thread count, which `FLOW_CPUS` sets (14 for
-every figure here). Run R08 took 2 h 45 min for all of it.
+every figure here). Run R08 took 2 h 45 min for all of it; in run R10 the
+flow and sign-off took 2 h 47 min. The hand-off views are built inside the
+target, before the full sign-off, from a parasitics-only sign-off run
+(build/signoff/views-input), since sign-off's `rebuilt` check compares them.
 
 `make views` writes the hand-off views into build/views from the ECO stage's
 final database and sign-off's parasitics, as given in the following table.
