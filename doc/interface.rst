@@ -352,35 +352,46 @@ quiet time. ``STATUS`` records the cause of the halt. Both cause bits are set
 only when both limits are reached in the same ``clk`` cycle, and a limit
 reached later in the halt is not recorded.
 
-A write of 1 to ``HALT_CLEAR`` acts in one ``clk`` cycle, whether or not the
-block is halted. It lowers ``mt_halt``, clears both cause bits and closes the
-open cascade. A write of 0 has no effect. The outcome in each state is given
-in the following table.
+A write of 1 to ``HALT_CLEAR`` reaches the cascade control in one ``clk``
+cycle. If the block is halted in that cycle, the clear acts: it lowers
+``mt_halt``, clears both cause bits and closes the halted cascade. If the block
+is not halted, the clear has no effect. A write of 0 has no effect. A limit is
+reached only while the block is not halted, so a clear never meets a limit in
+its own cycle. Every accepted print is compared with the reference of the
+cascade that is open and not halted in its comparing cycle, and every election
+is counted in the cascade that is open when it is built, whatever the phase of
+a clear. The outcome in each state is given in the following table.
 
 =======================================  ======================================================
-State at the clear                       Outcome
+State when the clear arrives             Outcome
 =======================================  ======================================================
 Halted, crossed stops pending            The walk resumes. A new cascade opens in the next
                                          cycle, with the last print as its reference and a
                                          count of zero. The limit that caused the halt is
                                          therefore counted afresh, and a band halt recurs only
                                          for a later print more than ``BAND_TICKS`` from the
-                                         last print.
+                                         last print. The first election after the clear is
+                                         built in the new cascade and counted in it.
 Halted, nothing pending                  No cascade is open afterwards. The next crossing
                                          print opens one.
-Not halted, crossed stops pending        The cascade closes, and a new one opens in the next
-                                         cycle with the last print as its reference and a
-                                         count of zero. An election built in the cycle of the
-                                         clear or in the next is counted in neither cascade.
-Not halted, cascade open, nothing        The cascade closes before its quiet time ends. The
-pending                                  next crossing print opens a new one.
-No cascade open                          Nothing changes at the ports.
-A limit reached in the cycle of the      The clear wins and the halt is dropped. The block is
-clear                                    not halted afterwards, the print that exceeded the
-                                         band is not checked again, and the election that
-                                         reached the count is delivered but not counted. A
-                                         print due for its band comparison in the cycle after
-                                         the clear is not compared either.
+Not halted, in any state                 The clear has no effect. The open cascade keeps its
+                                         reference, count and quiet time.
+A limit reached in the cycle of the      The block is not halted in that cycle, so the clear
+clear                                    has no effect and the halt stands. ``mt_halt`` rises
+                                         in the next cycle, ``STATUS`` shows the cause, and a
+                                         count halt delivers exactly ``ELECT_LIMIT`` elections
+                                         in the cascade. The halt is seen and the clear is
+                                         not, and a later clear is needed to lower it.
+A print compared in the cycle after      The print is compared with the reference of the open
+the clear                                cascade, as in any other cycle, unless the clear
+                                         lowered a halt. In that case the print was accepted
+                                         while the block was halted and is not compared.
+A limit reached in the cycle before the  The block is halted when the clear arrives, so the
+clear                                    clear lowers the new halt after one cycle. ``mt_halt``
+                                         is high for one cycle and the cause is not kept in
+                                         ``STATUS``. Software that writes ``HALT_CLEAR`` only
+                                         after reading a halt in ``STATUS`` never meets this
+                                         case, because nothing but a clear lowers a halt.
 =======================================  ======================================================
 
 Because the clear crosses from ``pclk``, software cannot place it in a given
@@ -388,6 +399,18 @@ Because the clear crosses from ``pclk``, software cannot place it in a given
 holds (the market still beyond the band, or stops still crossed) therefore
 resumes the walk, and the block halts again only when the new cascade reaches
 a limit of its own.
+
+The clear's rules were changed after release 1.0. In release 1.0 a clear acted
+whether or not the block was halted, and it won over a limit reached in its
+cycle. The halt was dropped, the print due for its band comparison in the next
+cycle was not compared, and the cascade that the clear closed was replaced by
+one whose reference was the last print, so a print still in the pipeline was
+compared with itself. Since software cannot place the clear in a given ``clk``
+cycle, any clear written during a fast market could let a move beyond the band
+through without a halt. The band and count halts are the exchange's risk
+controls and must not depend on the phase of a register write. From release
+1.1 a clear acts only on a halted block, and a clear written while the block
+runs is ignored. Nothing else in the function changed.
 
 5.6 Window base
 ---------------
@@ -483,7 +506,8 @@ APB write and the core using the         The new value is used from the next ``c
 register                                 (section 6.2).
 ``WINDOW_BASE`` write and an insert or   Each is decoded against one base only (section 5.6).
 a print
-``HALT_CLEAR`` and a new halt            The clear wins and the halt is dropped (section 5.5).
+``HALT_CLEAR`` and a new halt            The halt stands, and the clear acts only if the block
+                                         is halted when it arrives (section 5.5).
 MBIST start and traffic                  The core is reset at the start, and its work is
                                          discarded (section 7.2).
 =======================================  ======================================================
