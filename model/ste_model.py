@@ -413,9 +413,8 @@ class Engine:
     # halt clear and quiet time
 
     def halt_clear(self):
+        # a clear acts only on a halted block
         if not self.halted:
-            # the clear closes an open cascade even when nothing is halted
-            self.cascade_open = False
             return []
         self.halted = False
         self.halt_causes = 0
