@@ -2,7 +2,7 @@
 # Makefile : build, test and sign-off targets of ste
 # ============================================================================
 
-SIGNOFF      = signoff run signoff/ste.toml -D flow=$(FLOW_WORK)
+SIGNOFF      = signoff run signoff/ste.toml -D flow=$(FLOW_WORK) -D synth=$(SYNTH_WORK)
 PLACED_DB    = $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_DB     = $(ECO_RESULTS)/6_final.odb
 CHAIN_PLAN   = $(FLOW_RESULTS)/ste_scan_chains.json
@@ -51,19 +51,20 @@ model-test:
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: flow-global-place flow-check
+early: base-global-place flow-check
 	$(SIGNOFF) --early $(PLACED_DB) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every result is rebuilt from the checkout, the ECO stage included, and
+# Every result is rebuilt from the checkout, release 1.0's final database and
+# the patch stage included, and
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
 # project's own checks run beside the sign-off command, and the target fails
 # if either failed. The hand-off views are built first, from a sign-off run
 # of the final database's parasitics alone, since sign-off's rebuilt check
 # compares the committed views with them.
-signoff: flow-eco
+signoff: flow-patch flow-synth
 	mkdir -p build/signoff
 	$(SIGNOFF) --only parasitics --out $(VIEWS_SIGNOFF) > build/signoff/views-input.log 2>&1 \
 	  || { tail -20 build/signoff/views-input.log; exit 1; }
