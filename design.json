@@ -79,7 +79,8 @@
       "+test=directed",
       "+test=review",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=clear_phase"
     ]
   },
   "spec": "doc/plan.rst",

@@ -326,8 +326,8 @@ module ste_tb;
   bit halt_band_sure = 0;
   bit halt_count_sure = 0;
   bit halt_clear_req = 0;
-  bit halt_clear_running = 0;
   int halt_rise_t = 0;
+  int halt_fall_t = 0;
   int halt_falls = 0;
   int band_halts = 0;
   int count_halts = 0;
@@ -546,7 +546,6 @@ module ste_tb;
     halt_band_sure = 1'b0;
     halt_count_sure = 1'b0;
     halt_clear_req = 1'b0;
-    halt_clear_running = 1'b0;
     p2e_armed = 1'b0;
     last_e_valid = 1'b0;
     prints_at_reset = n_prints;
@@ -636,6 +635,7 @@ module ste_tb;
     halt_count_sure = 1'b0;
     halt_clear_req = 1'b0;
     halt_falls++;
+    halt_fall_t = cyc;
     if (n_pend[0] + n_pend[1] > 0) begin
       casc = 1;
       casc_ref = {32'd0, last_print_val};
@@ -653,6 +653,13 @@ module ste_tb;
       casc_cnt_known = 1'b1;
       last_act = cyc;
       last_act_sure = cyc;
+
+      // Elections still waiting were built in the halted cascade and count there. The
+      // stops behind them may be all that was pending, so the new cascade is not known.
+      if (mt_elect_valid) begin
+        casc = 2;
+        casc_cnt_known = 1'b0;
+      end
     end else if (n_opt[0] + n_opt[1] > 0 || unacked_crossed() || tomb_maybe > 0) begin
       // crossed levels of cancelled entries may be pending, and reopen the cascade
       casc = 2;
@@ -1232,8 +1239,20 @@ module ste_tb;
     prev_ele_data = mt_elect_data;
   endfunction
 
+  // the last clk rise, for placing work against a pclk-side transfer
+  longint clk_rise_ps = 0;
+
+  // $realtime is read into a variable alone, because Verilator takes its integer part
+  // when it stands in a larger expression.
+  function automatic longint now_ps();
+    realtime t;
+    t = $realtime;
+    return longint'(t * 1000.0);
+  endfunction
+
   always @(posedge clk) begin
     cyc++;
+    clk_rise_ps = now_ps();
     if (!rst_n) begin
       rst_low_cnt++;
       rst_high_cnt = 0;
@@ -1440,14 +1459,9 @@ module ste_tb;
         if (data[0]) begin
           repeat (8) @(negedge clk);
           if (halted && halt_falls == falls) fail("HALT_CLEAR write did not lower mt_halt");
-          if (!halted && halt_falls == falls) begin
-            // the write closed a running cascade at a time the bench cannot see
-            if (casc != 0 || n_pend[0] + n_pend[1] > 0) begin
-              casc = 2;
-              casc_cnt_known = 1'b0;
-            end
-            halt_clear_req = 1'b0;
-          end
+
+          // a clear that met no halt has no effect, and the open cascade runs on
+          if (halt_falls == falls) halt_clear_req = 1'b0;
         end
       end
       default: ;
@@ -3914,6 +3928,303 @@ module ste_tb;
   endtask
 
   // ==========================================================================
+  // Test: HALT_CLEAR against the phase of a limit
+  // ==========================================================================
+
+  localparam int PHASE_LEVEL = 310;
+  localparam int PHASE_BAND  = 20;
+  localparam int PHASE_LIMIT = 4;
+  localparam int PHASE_STOPS = PHASE_LIMIT + 2;
+  localparam int PCLK_PS     = 10000;
+
+  // kinds of pass
+  localparam int PHASE_PENDING = 0;
+  localparam int PHASE_QUIET   = 1;
+  localparam int PHASE_COUNT   = 2;
+
+  // the pass in progress
+  int phase_anchor;
+  int phase_taken;
+  int phase_rise;
+  int phase_fall;
+  int phase_crefs[$];
+  int phase_lands = -1;
+
+  // cyc after the first clk rise later than t_ps
+  function automatic int cycle_after(longint t_ps);
+    longint period_ps;
+    period_ps = longint'(clk_period_ns * 1000.0);
+    return cyc + int'((t_ps - clk_rise_ps) / period_ps) + 1;
+  endfunction
+
+  function automatic string phase_name(int kind);
+    case (kind)
+      PHASE_PENDING: return "band sweep, stops pending";
+      PHASE_QUIET:   return "band sweep, quiet time";
+      default:       return "count sweep";
+    endcase
+  endfunction
+
+  function automatic string phase_when(int kind, int clear_at);
+    string cycles;
+    cycles = (clear_at == 1 || clear_at == -1) ? "cycle" : "cycles";
+    if (clear_at == 0) return $sformatf("%s, clear in the cycle of the print", phase_name(kind));
+    if (clear_at < 0) return $sformatf("%s, clear %0d %s before the print", phase_name(kind), -clear_at, cycles);
+    return $sformatf("%s, clear %0d %s after the print", phase_name(kind), clear_at, cycles);
+  endfunction
+
+  function automatic int phase_elected_by(int t);
+    int n;
+    n = 0;
+    foreach (phase_crefs[i]) begin
+      if (elect_t_of.exists(phase_crefs[i]) && elect_t_of[phase_crefs[i]] <= t) n++;
+    end
+    return n;
+  endfunction
+
+  task automatic phase_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    while (!mt_print_ready) @(negedge clk);
+    wait_cycles(2);
+  endtask
+
+  // The clear is queued at a pclk fall, and the bridge takes it at the pclk rise one and
+  // a half periods later. The cycles of a pass are counted from the first clk rise after
+  // that (the anchor), so the clear arrives in the same cycle of every pass whatever the
+  // phase of the two clocks. The prints are placed against the anchor before the write
+  // starts, lead pclk periods ahead of it.
+  task automatic phase_plan(input int lead, output longint push_ps);
+    @(negedge pclk);
+    push_ps = now_ps() + 64'(lead * PCLK_PS);
+    phase_anchor = cycle_after(push_ps + 64'(PCLK_PS * 3 / 2));
+  endtask
+
+  // One pass. The print beyond the band (band sweeps) or the print whose elections
+  // reach ELECT_LIMIT (count sweep) is taken at cycle anchor + offset.
+  task automatic phase_pass(input int kind, input int offset);
+    longint push_ps;
+    int rise0;
+    int falls0;
+    phase_reset();
+    rise0 = halt_rise_t;
+    falls0 = halt_falls;
+    if (kind == PHASE_COUNT) reg_write(R_ELECT_LIMIT, PHASE_LIMIT);
+    else reg_write(R_BAND_TICKS, PHASE_BAND);
+    phase_crefs.delete();
+    for (int i = 0; i < (kind == PHASE_QUIET ? 2 : PHASE_STOPS); i++)
+      phase_crefs.push_back(insert_stop(0, i & 1, 10 + i, PHASE_LEVEL, i - 2));
+    wait_orders();
+    elect_hold_low = (kind == PHASE_PENDING);
+    phase_plan(offset < -20 ? 12 : 5, push_ps);
+
+    // the crossing print opens the cascade 24 cycles ahead of the one beyond the band
+    case (kind)
+      PHASE_PENDING: begin
+        queue_print(PHASE_LEVEL, phase_anchor + offset - 24);
+        queue_print(PHASE_LEVEL + PHASE_BAND + 1, phase_anchor + offset);
+      end
+      PHASE_QUIET: begin
+        queue_print(PHASE_LEVEL, phase_anchor + offset - 24);
+        queue_print(PHASE_LEVEL - PHASE_BAND - 1, phase_anchor + offset);
+      end
+      default: queue_print(PHASE_LEVEL, phase_anchor + offset);
+    endcase
+
+    while (now_ps() < push_ps) @(negedge pclk);
+    if (apb_busy || apbq_addr.size() > 0) fail("clear phase: APB not idle when the clear is due");
+    reg_write(R_HALT_CLEAR, 32'h1);
+    while (cyc < phase_anchor + offset + 40) @(negedge clk);
+    phase_taken = pr_t[(n_prints - 1) % PRINT_LOG];
+    phase_rise = (halt_rise_t != rise0) ? halt_rise_t : -1;
+    phase_fall = (halt_falls != falls0) ? halt_fall_t : -1;
+  endtask
+
+  // the rest of the pass, once the clear has been judged
+  task automatic phase_finish(input int kind, input bit stood);
+    int t0;
+    if (stood) reg_write(R_HALT_CLEAR, 32'h1);
+    elect_hold_low = 1'b0;
+    t0 = cyc;
+    while (phase_elected_by(cyc) < phase_crefs.size() && cyc - t0 < 200) @(negedge clk);
+    if (phase_elected_by(cyc) != phase_crefs.size())
+      fail($sformatf("%s: %0d of %0d stops elected after the halt", phase_name(kind), phase_elected_by(cyc),
+                     phase_crefs.size()));
+  endtask
+
+  task automatic phase_sweep(input int kind);
+    string name;
+    int delay;
+    int lands;
+    int clear_at;
+    int stood;
+    int lowered;
+    int e_fall;
+    logic [31:0] v;
+    logic [31:0] status;
+    name = phase_name(kind);
+
+    // The clear first meets a halt that has stood for a while and lowers it. This gives
+    // the halt's delay from its print and the clear's cycle from the anchor. The pass
+    // needs the longer lead of phase_pass, because its prints come well before the clear.
+    phase_pass(kind, -60);
+    if (phase_rise < 0 || phase_fall < 0 || phase_fall <= phase_rise) begin
+      fail($sformatf("%s: reference pass saw halt rise %0d fall %0d, print at %0d", name, phase_rise, phase_fall,
+                     phase_taken));
+      return;
+    end
+    delay = phase_rise - phase_taken;
+    lands = phase_fall - phase_anchor;
+    if (phase_lands >= 0 && lands != phase_lands)
+      fail($sformatf("%s: clear lowers the halt %0d cycles after its anchor, %0d in the sweep before", name, lands,
+                     phase_lands));
+    phase_lands = lands;
+    phase_finish(kind, 1'b0);
+
+    // from 9 cycles before the print to 8 cycles after the halt
+    stood = 0;
+    lowered = 0;
+    for (int offset = lands + 8; offset >= lands - delay - 9; offset--) begin
+      phase_pass(kind, offset);
+      clear_at = phase_anchor + lands - 1 - phase_taken;
+      if (phase_taken != phase_anchor + offset) begin
+        fail($sformatf("%s: print taken at cycle %0d, placed at %0d", name, phase_taken, phase_anchor + offset));
+        continue;
+      end
+
+      // a clear that arrives before the halt, or in its cycle, has no effect
+      if (phase_rise < 0) begin
+        fail($sformatf("%s: mt_halt did not rise", phase_when(kind, clear_at)));
+        phase_finish(kind, 1'b0);
+        continue;
+      end
+      if (phase_rise != phase_taken + delay)
+        fail($sformatf("%s: mt_halt rose %0d cycles after the print, expected %0d", phase_when(kind, clear_at),
+                       phase_rise - phase_taken, delay));
+      if (phase_rise >= phase_anchor + lands) begin
+        stood++;
+        if (phase_fall >= 0)
+          fail($sformatf("%s: halt lowered at cycle %0d by a clear that met no halt", phase_when(kind, clear_at),
+                         phase_fall));
+        status = {26'd0, 1'b1, kind == PHASE_QUIET, 1'b1, kind == PHASE_COUNT, kind != PHASE_COUNT, 1'b1};
+        reg_read(R_STATUS, v);
+        if (v != status)
+          fail($sformatf("%s: STATUS %h while halted, expected %h", phase_when(kind, clear_at), v, status));
+        if (kind == PHASE_COUNT) begin
+          reg_expect(R_CASCADE_ELECTIONS, PHASE_LIMIT);
+          if (phase_elected_by(cyc) != PHASE_LIMIT)
+            fail($sformatf("%s: %0d elections in the halted cascade, expected %0d", phase_when(kind, clear_at),
+                           phase_elected_by(cyc), PHASE_LIMIT));
+        end
+        phase_finish(kind, 1'b1);
+        if (kind == PHASE_QUIET) reg_expect(R_STATUS, 32'h30);
+        if (kind == PHASE_COUNT) reg_expect(R_CASCADE_ELECTIONS, PHASE_STOPS - PHASE_LIMIT);
+      end else begin
+        lowered++;
+
+        // the halt was raised before the clear arrived, which lowers it in its own cycle
+        if (phase_fall != phase_anchor + lands)
+          fail($sformatf("%s: mt_halt fell at cycle %0d, expected %0d", phase_when(kind, clear_at), phase_fall,
+                         phase_anchor + lands));
+        if (kind == PHASE_COUNT) begin
+          e_fall = phase_elected_by(phase_fall);
+          if (e_fall != PHASE_LIMIT)
+            fail($sformatf("%s: %0d elections by the end of the halt, expected %0d", phase_when(kind, clear_at),
+                           e_fall, PHASE_LIMIT));
+
+          // the stops left over are counted in the cascade that the clear opened, which
+          // then closes by quiet time
+          phase_finish(kind, 1'b0);
+          reg_expect(R_CASCADE_ELECTIONS, PHASE_STOPS - PHASE_LIMIT);
+          wait_cycles(80);
+        end
+        status = {26'd0, 1'b1, kind != PHASE_PENDING, kind == PHASE_PENDING, 3'b000};
+        reg_read(R_STATUS, v);
+        if (v != status)
+          fail($sformatf("%s: STATUS %h after the clear, expected %h", phase_when(kind, clear_at), v, status));
+        if (kind != PHASE_COUNT) phase_finish(kind, 1'b0);
+      end
+    end
+    $display("%s: halt %0d cycles after the print, clear lowers it %0d cycles after the anchor, %0d passes (halt stood in %0d, lowered in %0d)",
+             name, delay, lands, stood + lowered, stood, lowered);
+  endtask
+
+  function automatic void phase_in_order(string what, int crefs[$]);
+    foreach (crefs[i]) begin
+      if (!elect_t_of.exists(crefs[i])) fail($sformatf("sell write-back: stop ref %0d of %s not elected", crefs[i], what));
+      else if (i > 0 && elect_t_of.exists(crefs[i - 1]) && elect_t_of[crefs[i]] <= elect_t_of[crefs[i - 1]])
+        fail($sformatf("sell write-back: stop ref %0d of %s elected ahead of ref %0d", crefs[i], what, crefs[i - 1]));
+    end
+  endfunction
+
+  // A count halt in the second crossed sell level, which the walk takes from the sweep's
+  // read-ahead copy. While halted, the level written back refuses inserts as crossed,
+  // reclaim unlinks a cancelled entry of it, and an insert below the print rests. After
+  // the clear the rest of the level follows in time priority, and once the market has
+  // moved above it the level takes new stops and a print that crosses it again.
+  task automatic phase_sell_writeback();
+    int upper[8];
+    int lower[6];
+    int fresh[2];
+    int below;
+    int cref;
+    int t0;
+    int e0;
+    int order[$];
+    phase_reset();
+    reg_write(R_ELECT_LIMIT, 10);
+    for (int i = 0; i < 8; i++) upper[i] = insert_stop(1, i & 1, 20 + i, PHASE_LEVEL + 2, i);
+    for (int i = 0; i < 6; i++) lower[i] = insert_stop(1, i & 1, 30 + i, PHASE_LEVEL, -i);
+    wait_orders();
+    e0 = elections_seen;
+    print_at(PHASE_LEVEL - 10);
+    t0 = cyc;
+    while (!mt_halt && cyc - t0 < 200) @(negedge clk);
+    wait_cycles(20);
+    if (!mt_halt || elections_seen - e0 != 10)
+      fail($sformatf("sell write-back: halt %b after %0d elections, expected a count halt after 10", mt_halt,
+                     elections_seen - e0));
+
+    cref = insert_stop(1, 0, 40, PHASE_LEVEL, 0);
+    expect_ack(cref, REJECT_CROSSED);
+    below = insert_stop(1, 1, 41, PHASE_LEVEL - 11, 0);
+    expect_ack(below, INSERTED);
+    cref = cancel_ref(lower[3]);
+    expect_ack(cref, CANCELLED);
+    check_quiet_registers();
+    reg_write(R_HALT_CLEAR, 32'h1);
+    quiesce(1'b0);
+    foreach (upper[i]) order.push_back(upper[i]);
+    foreach (lower[i]) if (i != 3) order.push_back(lower[i]);
+    phase_in_order("the crossed levels", order);
+    if (elect_t_of.exists(lower[3])) fail("sell write-back: cancelled stop elected");
+    if (elect_t_of.exists(below)) fail("sell write-back: stop below the print elected");
+
+    print_at(PHASE_LEVEL + 20);
+    wait_cycles(40);
+    for (int i = 0; i < 2; i++) fresh[i] = insert_stop(1, i, 50 + i, PHASE_LEVEL, 0);
+    expect_of[fresh[0]] = INSERTED;
+    expect_ack(fresh[1], INSERTED);
+    print_at(PHASE_LEVEL - 1);
+    quiesce(1'b0);
+    order = '{fresh[0], fresh[1]};
+    phase_in_order("the level filled again", order);
+    check_quiet_registers();
+  endtask
+
+  task automatic test_clear_phase();
+    cycle_limit = 60000;
+    init_bench();
+    phase_sweep(PHASE_PENDING);
+    phase_sweep(PHASE_QUIET);
+    phase_sweep(PHASE_COUNT);
+    phase_sell_writeback();
+    $display("clear phase: %0d mismatches", errors);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3925,7 +4236,8 @@ module ste_tb;
     rng = rng ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(rnd());
     next_cref = seed * 1000000;
-    if (!(test_name inside {"workload", "mbist", "mbist_fault", "random", "directed", "review", "resets", "registers"})) begin
+    if (!(test_name inside {"workload", "mbist", "mbist_fault", "random", "directed", "review", "resets", "registers",
+                             "clear_phase"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_bench();
     end
@@ -3992,6 +4304,14 @@ module ste_tb;
     #1;
     if (test_name == "registers") begin
       test_registers();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "clear_phase") begin
+      test_clear_phase();
       finish_bench();
     end
   end
