@@ -37,6 +37,12 @@ module ste_cascade (
   logic [15:0] quiet_timer;
   logic        reopen;
 
+  // A clear acts only on a halted block. While the cascade runs it would
+  // drop a limit reached in its cycle and the comparison due in the next.
+  logic        clear;
+
+  assign clear = halt_clear & halted;
+
   // --------------------------------------------------------------------------
   // Print delayed to line up with the search result of its own range
   // --------------------------------------------------------------------------
@@ -89,7 +95,7 @@ module ste_cascade (
     if (reset) begin
       band_check <= 1'b0;
     end else begin
-      band_check <= print_stage_valid[2] & (cascade_open | open_now) & !halt_clear;
+      band_check <= print_stage_valid[2] & (cascade_open | open_now) & !clear;
     end
   end
 
@@ -142,7 +148,7 @@ module ste_cascade (
       cascade_open <= 1'b0;
       reopen       <= 1'b0;
       elections    <= '0;
-    end else if (halt_clear) begin
+    end else if (clear) begin
       halted       <= 1'b0;
       band_halt    <= 1'b0;
       count_halt   <= 1'b0;
