@@ -81,7 +81,21 @@ PATCH_OBJECTS = $(FLOW_WORK)/objects/asap7/ste/$(PATCH_VARIANT)
 PATCH_LOGS    = $(FLOW_WORK)/logs/asap7/ste/$(PATCH_VARIANT)
 PATCH_REPORTS = $(FLOW_WORK)/reports/asap7/ste/$(PATCH_VARIANT)
 
+# The stage is redone when the content of its inputs changes.
+PATCH_INPUTS = $(BASE_ROOT)/final.commit $(sort $(wildcard rtl/*.sv)) flow/patch.tcl flow/patch_cones.py \
+               flow/config.mk flow/flow.mk
+PATCH_STAMP  = $(BASE_ROOT)/patch.sha1
+
 flow-patch: base-final
+	@stamp=$$(cat $(PATCH_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(PATCH_STAMP) 2>/dev/null)" = "$$stamp" ] && [ -r $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "flow: patch of these inputs is built ($$stamp)"; \
+	else \
+	  rm -f $(PATCH_STAMP) && $(MAKE) --no-print-directory patch-stage && echo $$stamp > $(PATCH_STAMP); \
+	fi
+
+.PHONY: patch-stage
+patch-stage:
 	mkdir -p $(PATCH_LOGS) $(PATCH_REPORTS)
 	taskset -c $(FLOW_CPUS) python3 flow/patch_cones.py --old $(BASE_SOURCE)/rtl --new rtl \
 	  --work $(PATCH_OBJECTS)/cones --out $(PATCH_REPORTS)/6_patch_cones.txt
