@@ -78,7 +78,12 @@ signoff: flow-patch flow-synth
 
 own-checks: bumps-check bumps-check-bad final-check macro-cones macro-cones-cases scan-sim scan-sim-bad \
             scan-capture scan-capture-bad scan-stil scan-replay scan-replay-bad \
-            mbist-replay mbist-replay-faults mbist-svf-bad reset-x reset-x-bad check-cases
+            mbist-replay mbist-replay-faults mbist-svf-bad reset-x reset-x-bad check-cases \
+            check-liberty-model check-liberty-model-bad
+
+# The Liberty check runs beside sign-off, so it reads the parasitics that the
+# views were built from.
+check-liberty-model check-liberty-model-bad: SIGNOFF_OUT = $(VIEWS_SIGNOFF)
 
 # worst paths from sign-off's parasitics, and the placed-design picture
 run-report: worst-paths picture-placed picture-ir picture-routed

@@ -3,7 +3,7 @@
 # ============================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK        ?= build/flow
+FLOW_WORK        ?= build/release-1.0/source/build/flow
 SIGNOFF_OUT      ?= build/signoff/ste
 REPORT_WORK      ?= build/report
 REPORT_CPUS      ?= 12,13
@@ -69,17 +69,26 @@ picture-placed:
 # ----------------------------------------------------------------------------
 # Static drop maps
 # ----------------------------------------------------------------------------
+# Each map has its colour scale in mV, from no drop to the rail's worst.
+IR_BUMPS ?= signoff/ste.bumps.toml
+
 picture-ir:
+	@for input in $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_BUMPS); do \
+	  test -r $$input || { echo "picture-ir: ERROR missing input $$input"; exit 1; }; \
+	done
 	mkdir -p $(REPORT_WORK)
 	set -e; for net in VDD VSS; do \
-	  python3 flow/picture_ir.py --voltage $(SIGNOFF_OUT)/ir/$$net.voltage.csv --bumps signoff/ste.bumps.toml \
-	    --net $$net --out $(REPORT_WORK)/ste_$$(echo $$net | tr A-Z a-z)_drop.png; \
+	  picture=$(REPORT_WORK)/ste_$$(echo $$net | tr A-Z a-z)_drop.png; \
+	  rm -f $$picture; \
+	  taskset -c $(REPORT_CPUS) python3 flow/picture_ir.py --voltage $(SIGNOFF_OUT)/ir/$$net.voltage.csv \
+	    --bumps $(IR_BUMPS) --net $$net --out $$picture; \
+	  test -s $$picture; \
 	done
 
 # ----------------------------------------------------------------------------
 # Routed picture
 # ----------------------------------------------------------------------------
-ROUTED_GDS ?= $(FLOW_WORK)/results/asap7/ste/eco/6_final.gds
+ROUTED_GDS ?= $(FLOW_WORK)/results/asap7/ste/patch/6_final.gds
 
 picture-routed:
 	test -r $(ROUTED_GDS) || { echo "picture-routed: ERROR missing input $(ROUTED_GDS)"; exit 1; }

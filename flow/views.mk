@@ -3,8 +3,8 @@
 # ============================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK   ?= build/flow
-FINAL_DB    ?= $(FLOW_WORK)/results/asap7/ste/eco/6_final.odb
+FLOW_WORK   ?= build/release-1.0/source/build/flow
+FINAL_DB    ?= $(FLOW_WORK)/results/asap7/ste/patch/6_final.odb
 FINAL_GDS   ?= $(dir $(FINAL_DB))6_final.gds
 SIGNOFF_OUT ?= build/signoff/ste
 PIN_PLAN    ?= $(FLOW_WORK)/floorplan/ste_pins.tcl
@@ -23,7 +23,7 @@ TEXT_VIEWS = ste.lef $(foreach corner,$(CORNERS),ste_func_$(call lower,$(corner)
              $(foreach mode,$(MODES),ste_$(mode).sdc)
 
 .PHONY: views views-inputs views-physical views-models views-sdc views-copies views-commit-copy \
-        check-lef check-lef-bad check-liberty-model
+        check-lef check-lef-bad check-liberty-model check-liberty-model-bad
 
 views: views-inputs views-physical views-copies views-models views-sdc
 	cd $(VIEWS) && ls -l ste.gds ste.v ste_lvs.v ste_ss.spef ste_ff.spef $(TEXT_VIEWS)
@@ -69,26 +69,40 @@ views-copies: views-inputs
 # ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
-# write_timing_model counts the clock port's driving cell into every arc,
-# so the models come from copies of the func SDC and its common part with
-# set_driving_cell taken out. One session for each corner.
+# write_timing_model counts an input's driving cell into its arcs, so the
+# models come from copies of the func SDC and its common part with the
+# driving cell left on the clock ports alone. views_timing.tcl takes the
+# clock driver's own delay back out of the written arcs. The driver's slew
+# at each data input is read first, in a session with the func SDC as signed
+# off, and given to the model's session as input transitions. Two sessions
+# for each corner.
 MODEL_SDC    = $(VIEWS)/model/ste_func.sdc
 MODEL_COMMON = $(VIEWS)/model/ste_common.tcl
+MODEL_SLEWS  = $(VIEWS)/model/slews
+MODEL_CLOCKS = clk pclk tck
 
 views-models: views-inputs
-	grep -q '^set_driving_cell' constraints/ste_common.tcl
-	sed '/^set_driving_cell/d' constraints/ste_common.tcl > $(MODEL_COMMON)
+	test $$(grep -c 'set_driving_cell' constraints/ste_common.tcl) -eq 1
+	sed 's|^\(set_driving_cell .*\) \[all_inputs\]$$|\1 [get_ports {$(MODEL_CLOCKS)}]|' \
+	  constraints/ste_common.tcl > $(MODEL_COMMON)
+	grep -q '^set_driving_cell .* \[get_ports {$(MODEL_CLOCKS)}\]$$' $(MODEL_COMMON)
 	sed 's|^source constraints/ste_common.tcl$$|source $(MODEL_COMMON)|' constraints/ste_func.sdc > $(MODEL_SDC)
 	grep -q '^source $(MODEL_COMMON)$$' $(MODEL_SDC)
-	! grep -q 'set_driving_cell' $(MODEL_SDC) $(MODEL_COMMON)
+	! grep -q 'set_driving_cell' $(MODEL_SDC)
 	set -e; commit=$$(cat $(VIEWS)/commit.txt); for corner in $(CORNERS); do \
 	  lib=$(VIEWS)/ste_func_$$(echo $$corner | tr A-Z a-z).lib; \
 	  STE_DB=$(FINAL_DB) STE_SIGNOFF=$(abspath $(SIGNOFF_OUT)) STE_CORNER=$$corner \
+	  STE_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef STE_SDC=constraints/ste_func.sdc STE_WRITE=slews \
+	  STE_OUT=$(MODEL_SLEWS)_$$corner.tcl $(OPENROAD) flow/views_timing.tcl > $(VIEWS)/logs/slews_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/slews_$$corner.log; exit 1; }; \
+	  STE_DB=$(FINAL_DB) STE_SIGNOFF=$(abspath $(SIGNOFF_OUT)) STE_CORNER=$$corner \
 	  STE_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef STE_SDC=$(MODEL_SDC) STE_WRITE=model \
+	  STE_SLEWS=$(MODEL_SLEWS)_$$corner.tcl \
 	  STE_OUT=$$lib.raw $(OPENROAD) flow/views_timing.tcl > $(VIEWS)/logs/model_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/logs/model_$$corner.log; exit 1; }; \
 	  { echo "/* write_timing_model by flow/views.mk (flow/views_timing.tcl) at commit $$commit," \
-	         "$$corner corner, func mode from $(MODEL_SDC) */"; cat $$lib.raw; } > $$lib; \
+	         "$$corner corner, func mode from $(MODEL_SDC) and $(MODEL_SLEWS)_$$corner.tcl */"; \
+	    cat $$lib.raw; } > $$lib; \
 	  rm $$lib.raw; \
 	done
 
@@ -134,17 +148,56 @@ check-lef-bad:
 	test $$status -eq 1 && echo "check-lef-bad: the swapped pins were caught" \
 	  || { echo "check-lef-bad: ERROR check_lef.py gave exit $$status, not 1"; exit 1; }
 
-# The model's scalar arcs see an ideal clock edge at the port, while flat
-# timing sees the port's driver into the extracted clock net. That leaves
-# 6 to 11 ps on R05, so the limit is 12 ps.
-LIBERTY_TOLERANCE ?= 12
+# Each model is read back in a wrapper and compared with flat timing of the
+# block at its own corner, port by port. A model may be optimistic by
+# rounding only. Early paths from its data inputs see an ideal edge, which
+# left hold at the inputs up to 7 ps pessimistic at the slow corner on R10.
+LIBERTY_OPTIMISM  ?= 1
+LIBERTY_PESSIMISM ?= 12
+LIBERTY_GROUPS     = 10
 
-check-liberty-model:
-	STE_PART=flat STE_CORNER=SS STE_NETLIST=$(VIEWS)/ste.v STE_SPEF=$(VIEWS)/ste_ss.spef \
-	STE_SIGNOFF=$(abspath $(SIGNOFF_OUT)) STE_WORK=$(VIEWS)/check STE_TOLERANCE=$(LIBERTY_TOLERANCE) \
-	  $(STA) flow/check_liberty_model.tcl > $(VIEWS)/logs/check_flat.log 2>&1 \
-	  || { tail -20 $(VIEWS)/logs/check_flat.log; exit 1; }
-	STE_PART=model STE_CORNER=SS STE_NETLIST=$(VIEWS)/ste.v STE_MODEL=$(VIEWS)/ste_func_ss.lib \
-	STE_SIGNOFF=$(abspath $(SIGNOFF_OUT)) STE_WORK=$(VIEWS)/check STE_TOLERANCE=$(LIBERTY_TOLERANCE) \
-	  $(STA) flow/check_liberty_model.tcl > $(VIEWS)/logs/check_model.log 2>&1; status=$$?; \
-	  grep -v 'Warning 1010' $(VIEWS)/logs/check_model.log | tail -30; exit $$status
+# $(1) corner, $(2) model, $(3) work folder, $(4) log name
+define liberty_check
+	STE_PART=model STE_CORNER=$(1) STE_NETLIST=$(VIEWS)/ste.v STE_MODEL=$(2) \
+	STE_SIGNOFF=$(abspath $(SIGNOFF_OUT)) STE_WORK=$(3) \
+	STE_OPTIMISM=$(LIBERTY_OPTIMISM) STE_PESSIMISM=$(LIBERTY_PESSIMISM) \
+	  $(STA) flow/check_liberty_model.tcl > $(VIEWS)/logs/$(4).log 2>&1; status=$$?; \
+	  test -s $(3)/summary_$(1).txt && cat $(3)/summary_$(1).txt; \
+	  grep -E '^(check_liberty_model:|Error)' $(VIEWS)/logs/$(4).log | tail -5; \
+	  test $$status -ne 0 && exit $$status; \
+	  groups=$$(grep -c '^[A-Za-z].* ([0-9]* ports)$$' $(3)/summary_$(1).txt); \
+	  test "$$groups" -eq $(LIBERTY_GROUPS) \
+	    || { echo "check-liberty-model: ERROR $$groups port groups reported, not $(LIBERTY_GROUPS)"; exit 2; }; \
+	  grep -q '^check_liberty_model: PASS $(1),' $(VIEWS)/logs/$(4).log \
+	    || { echo "check-liberty-model: ERROR no pass line in $(VIEWS)/logs/$(4).log"; exit 2; }
+endef
+
+check-liberty-model: $(foreach corner,$(CORNERS),check-liberty-model-$(corner))
+	@echo "check-liberty-model: the $(CORNERS) models agree with flat timing"
+
+check-liberty-model-%:
+	@test -r $(SIGNOFF_OUT)/parasitics/$*.spef || { echo "check-liberty-model: ERROR missing $(SIGNOFF_OUT)/parasitics/$*.spef"; exit 2; }
+	mkdir -p $(VIEWS)/logs $(VIEWS)/check
+	rm -f $(VIEWS)/check/flat_$*.tcl $(VIEWS)/check/summary_$*.txt
+	STE_PART=flat STE_CORNER=$* STE_NETLIST=$(VIEWS)/ste.v STE_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	STE_SIGNOFF=$(abspath $(SIGNOFF_OUT)) STE_WORK=$(VIEWS)/check \
+	STE_OPTIMISM=$(LIBERTY_OPTIMISM) STE_PESSIMISM=$(LIBERTY_PESSIMISM) \
+	  $(STA) flow/check_liberty_model.tcl > $(VIEWS)/logs/check_flat_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/check_flat_$*.log; exit 2; }
+	$(call liberty_check,$*,$(VIEWS)/ste_func_$(call lower,$*).lib,$(VIEWS)/check,check_model_$*)
+
+# A copy of the slow model with the acknowledgment output 5 ps faster than
+# the block must fail the check (exit 1, not a run that could not time).
+check-liberty-model-bad: check-liberty-model-SS
+	mkdir -p $(VIEWS)/cases/check
+	python3 tests/cases/liberty_fast_arc.py --lib $(VIEWS)/ste_func_ss.lib --pin gw_ack_valid \
+	  --out $(VIEWS)/cases/ste_func_ss_fast.lib
+	cp $(VIEWS)/check/flat_SS.tcl $(VIEWS)/cases/check/
+	rm -f $(VIEWS)/cases/check/summary_SS.txt
+	($(call liberty_check,SS,$(VIEWS)/cases/ste_func_ss_fast.lib,$(VIEWS)/cases/check,check_model_bad)); status=$$?; \
+	if test $$status -eq 1 && grep -A6 '^gateway outputs' $(VIEWS)/cases/check/summary_SS.txt \
+	   | grep -q '^  setup  underated  gw_ack_valid .*FAIL optimistic'; then \
+	  echo "check-liberty-model-bad: the faster gw_ack_valid arc was caught"; \
+	else \
+	  echo "check-liberty-model-bad: ERROR the check gave exit $$status and did not flag gw_ack_valid"; exit 1; \
+	fi

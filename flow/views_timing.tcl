@@ -17,8 +17,13 @@ set out     $::env(STE_OUT)
 set root    [file normalize [file dirname [info script]]/..]
 
 if {$corner ni {SS TT FF}} { fail "STE_CORNER is $corner, not SS, TT or FF" }
-if {$write ni {model sdc}} { fail "STE_WRITE is $write, not model or sdc" }
-foreach file [list $::env(STE_DB) $::env(STE_SDC) $spef] {
+if {$write ni {model sdc slews}} { fail "STE_WRITE is $write, not model, sdc or slews" }
+set inputs [list $::env(STE_DB) $::env(STE_SDC) $spef]
+if {$write eq "model"} {
+  if {![info exists ::env(STE_SLEWS)] || $::env(STE_SLEWS) eq ""} { fail "STE_SLEWS is not set" }
+  lappend inputs $::env(STE_SLEWS)
+}
+foreach file $inputs {
   if {![file readable $file]} { fail "missing input $file" }
 }
 
@@ -51,6 +56,329 @@ foreach clock [all_clocks] {
 read_spef $spef
 
 # ----------------------------------------------------------------------------
+# Input slews
+# ----------------------------------------------------------------------------
+# The model's arcs are scalar, so they keep whatever edge the session puts
+# on a data input. Late paths take the sign-off driver's edge into each
+# pin's own net and early paths an ideal one, so that the setup and hold
+# arcs bound flat timing of the block.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] [get_full_name $clock]
+  }
+}
+
+if {$write eq "slews"} {
+  file mkdir [file dirname $out]
+  set handle [open $out w]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $clock_ports $name]} continue
+    puts $handle "set_input_transition -min 0 \[get_ports {$name}\]"
+    foreach edge {rise fall} {
+      set slew [get_property $port slew_max_$edge]
+      if {![string is double -strict $slew] || $slew <= 0 || $slew > 1000} {
+        fail "no slew at $name ($edge): $slew"
+      }
+      puts $handle [format "set_input_transition -max -%s %.3f \[get_ports {%s}\]" $edge $slew $name]
+    }
+  }
+  close $handle
+  puts "views_timing: wrote $out"
+  exit 0
+}
+
+if {$write eq "model"} {
+  source $::env(STE_SLEWS)
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+# The chip sees a clock pin as its capacitance alone and times its own
+# driver into that lumped load. The model SDC keeps the sign-off driver on
+# each clock port, so the tree sees the real edge through the port's net,
+# and the driver's lumped delay is taken back out of every arc of that
+# clock once the model is written. write_timing_model sets any source
+# latency aside, so the arcs are edited instead. Without the driver, the
+# first tree buffer sees an ideal edge and the slow model's arcs come out
+# up to 10 ps short.
+proc driver_delays {port clock} {
+  set loads [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
+  if {![llength $loads]} { fail "clock port $port drives no pin" }
+  set load [lindex $loads 0]
+  set delays {}
+  foreach edge {rise fall} {
+    set arrival [get_property $load arrival_max_$edge]
+    dict set delays $edge [expr {$arrival - [dict get $::edge_times $clock $edge]}]
+  }
+  return [list [get_full_name $load] $delays]
+}
+
+# write_timing_model times without derates, so the model's own timing is
+# measured without them too.
+if {$write eq "model"} {
+  unset_timing_derate
+
+  set edge_times {}
+  foreach clock [all_clocks] {
+    foreach edge {rise fall} {
+      dict set edge_times [get_full_name $clock] $edge [sta::time_sta_ui [$clock time $edge]]
+    }
+  }
+
+  set reference {}
+  dict for {port clock} $clock_ports {
+    lassign [driver_delays $port $clock] load delays
+    dict set reference $port $delays
+  }
+
+  # Wire delays are zero in the lumped calculator, so a load pin's arrival
+  # is the driver's delay into the whole net as one capacitance.
+  set_delay_calculator lumped_cap
+  set lumped {}
+  dict for {port clock} $clock_ports {
+    lassign [driver_delays $port $clock] load delays
+    foreach edge {rise fall} {
+      set delay [dict get $delays $edge]
+      if {![string is double -strict $delay] || $delay <= 0 || $delay > 1000} {
+        fail "no driver delay at $port ($edge): $delay"
+      }
+    }
+    dict set lumped $port $delays
+  }
+  set_delay_calculator dmp_ceff_elmore
+
+  dict for {port clock} $clock_ports {
+    lassign [driver_delays $port $clock] load delays
+    foreach edge {rise fall} {
+      if {abs([dict get $delays $edge] - [dict get $reference $port $edge]) > 0.001} {
+        fail "the delay calculator did not come back to the session's own at $load"
+      }
+      puts [format "views_timing: %-4s %s driver %6.2f ps lumped, arrival %6.2f ps at %s" \
+              $port $edge [dict get $lumped $port $edge] [dict get $delays $edge] $load]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+# write_timing_model times an output without its load and adds the driver's
+# delay into the load from the cell's table. That leaves out the wire
+# between driver and pin, up to 2 ps at the slow corner. It also writes the
+# late arrival alone, which hold at the chip would read as the early one.
+# The late and early arrivals at each output's own load are measured here.
+# Each clock-to-output arc is raised to the late one where it falls short,
+# and a second arc is added for the early one.
+if {$write eq "model"} {
+  set arrivals {}
+  set port_loads {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    dict set port_loads $name [expr {1e15 * ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max])}]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
+          set clock [get_property $end startpoint_clock]
+          if {$clock eq "" || [$end is_path_delay]} continue
+          set clock [get_full_name $clock]
+          set arrival [get_property [lindex [get_property $end points] end] arrival]
+          if {[dict exists $arrivals $name $clock $side $edge]} {
+            set arrival [expr "$side\($arrival, [dict get $arrivals $name $clock $side $edge])"]
+          }
+          dict set arrivals $name $clock $side $edge $arrival
+        }
+      }
+    }
+  }
+  puts "views_timing: late and early arrivals at [dict size $arrivals] outputs"
+
+  # These queries froze the reduced nets with the output loads in them, and
+  # write_timing_model takes the loads off before it times the outputs.
+  read_spef $spef
+}
+
+# ----------------------------------------------------------------------------
+# Model edits
+# ----------------------------------------------------------------------------
+# Linear in the load, and extended past the table's ends, as the timer reads
+# it.
+proc interpolate {axis values load} {
+  if {[llength $axis] < 2} { return [lindex $values 0] }
+  set i 0
+  while {$i < [llength $axis] - 2 && $load > [lindex $axis $i+1]} { incr i }
+  lassign [lrange $axis $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc numbers {text} {
+  set found {}
+  foreach value [split $text ","] {
+    set value [string trim $value]
+    if {![string is double -strict $value]} { fail "unparsed value '$value' in the model" }
+    lappend found $value
+  }
+  return $found
+}
+
+# Copy of a timing group with each delay or constraint table moved by the
+# amount that the script gives for it. The script runs in the caller, with
+# table (cell_rise, cell_fall, rise_constraint or fall_constraint), axis and
+# values set there.
+proc moved_group {lines script} {
+  upvar 1 table caller_table axis caller_axis values caller_values
+  set result {}
+  set table ""
+  set axis {}
+  foreach line $lines {
+    if {[regexp {^\s*(\w+)\s*\([^)]*\)\s*\{} $line -> name]} {
+      set table $name
+      set axis {}
+    }
+    if {[regexp {^\s*index_1\s*\(\s*"([^"]*)"\s*\)\s*;} $line -> text]} {
+      set axis [numbers $text]
+    }
+    if {[regexp {^\s*values\s*\(} $line] && $table in {cell_rise cell_fall rise_constraint fall_constraint}} {
+      if {![regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;\s*)$} $line -> head text tail]} {
+        fail "unparsed values line in the model: $line"
+      }
+      set values [numbers $text]
+      lassign [list $table $axis $values] caller_table caller_axis caller_values
+      set shift [uplevel 1 $script]
+      set line $head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ","]$tail
+    }
+    lappend result $line
+  }
+  return $result
+}
+
+# Two arcs of one kind between the same pins are kept apart only by their
+# conditions. The clock is never constant at the chip, so both arcs stay
+# active, and the timer takes the late one for setup and the early one for
+# hold.
+proc conditioned {lines condition} {
+  set result {}
+  foreach line $lines {
+    lappend result $line
+    if {[regexp {^(\s*)timing_type\s*:} $line -> indent]} {
+      lappend result "${indent}when : \"$condition\";" "${indent}sdf_cond : \"$condition\";"
+    }
+  }
+  if {[llength $result] != [llength $lines] + 2} { fail "no timing_type in an arc to be conditioned" }
+  return $result
+}
+
+# The clock-to-output, setup, hold and clock tree arcs of the clock pins lose
+# the driver delay (setup gains it). An inverting clock tree arc takes the
+# other edge's delay. Any other kind of arc stops the run, since its early
+# timing would not be bounded.
+proc edited_groups {lines pin capacitance} {
+  set related ""
+  set type ""
+  set sense ""
+  foreach line $lines {
+    regexp {^\s*related_pin\s*:\s*"([^"]+)"\s*;} $line -> related
+    regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+    regexp {^\s*timing_sense\s*:\s*(\w+)\s*;} $line -> sense
+  }
+  set clock [expr {[string match *_clock_tree_path $type] ? $pin : $related}]
+  if {![dict exists $::lumped $clock]} { fail "a $type arc of $pin is timed from $clock, not from a clock pin" }
+  set delays [dict get $::lumped $clock]
+  set clock_name [dict get $::clock_ports $clock]
+
+  switch -regexp -matchvar match -- $type {
+    {^(rising|falling)_edge$} {
+      set edge [string map {rising rise falling fall} [lindex $match 1]]
+      if {![dict exists $::arrivals $pin $clock_name]} { fail "no arrival at $pin from $clock_name" }
+      set measured [dict get $::arrivals $pin $clock_name]
+      set load [expr {$capacitance + [dict get $::port_loads $pin]}]
+      set edge_time [dict get $::edge_times $clock_name $edge]
+      set groups {}
+      foreach side {max min} condition [list $clock !$clock] {
+        set group [moved_group $lines {
+          set rf [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+          if {![dict exists $measured $side $rf]} { fail "no $side $rf arrival at $pin from $clock_name" }
+          set target [expr {[dict get $measured $side $rf] - $edge_time}]
+          set written [interpolate $axis $values $load]
+          if {$side eq "max" && abs($target - $written) > 5} {
+            fail [format "the model's arc from %s to %s (%s) is %.2f ps at %.2f fF, the block's %.2f ps" \
+                    $clock $pin $rf $written $load $target]
+          }
+          set correction [expr {$side eq "max" ? max(0.0, $target - $written) : $target - $written}]
+          expr {$correction - [dict get $delays $edge]}
+        }]
+        lappend groups {*}[conditioned $group $condition]
+      }
+      incr ::early_arcs
+      return $groups
+    }
+    {^setup_(rising|falling)$} {
+      set edge [string map {rising rise falling fall} [lindex $match 1]]
+      return [moved_group $lines {dict get $delays $edge}]
+    }
+    {^hold_(rising|falling)$} {
+      set edge [string map {rising rise falling fall} [lindex $match 1]]
+      return [moved_group $lines {expr {-[dict get $delays $edge]}}]
+    }
+    {^(min|max)_clock_tree_path$} {
+      if {$sense ni {positive_unate negative_unate}} { fail "clock tree arc of $pin with sense '$sense'" }
+      return [moved_group $lines {
+        set rise [expr {($table eq "cell_rise") == ($sense eq "positive_unate")}]
+        expr {-[dict get $delays [expr {$rise ? "rise" : "fall"}]]}
+      }]
+    }
+  }
+  fail "unexpected timing_type '$type' at $pin"
+}
+
+proc edit_model {file} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  set result {}
+  set group {}
+  set depth 0
+  set group_depth 0
+  set pin ""
+  set capacitance ""
+  set edited 0
+  set ::early_arcs 0
+  foreach line $lines {
+    if {!$group_depth} {
+      if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} { set capacitance "" }
+      regexp {^\s*capacitance\s*:\s*([-\d.eE+]+)\s*;} $line -> capacitance
+      if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+        set group_depth [expr {$depth + 1}]
+        set group {}
+      }
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$group_depth} {
+      lappend group $line
+      if {$depth < $group_depth} {
+        if {$capacitance eq ""} { fail "pin $pin has no capacitance ahead of its arcs" }
+        lappend result {*}[edited_groups $group $pin $capacitance]
+        incr edited
+        set group_depth 0
+      }
+    } else {
+      lappend result $line
+    }
+  }
+  if {$depth != 0 || $group_depth} { fail "unbalanced braces in $file" }
+  if {!$edited} { fail "no timing group found in $file" }
+
+  set handle [open $file w]
+  puts -nonewline $handle [join $result "\n"]
+  close $handle
+  puts "views_timing: $edited timing groups edited, $::early_arcs of them given an early twin"
+}
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 file mkdir [file dirname $out]
@@ -61,4 +389,7 @@ if {$write eq "sdc"} {
   write_timing_model -library_name $name -cell_name ste $out
 }
 if {![file exists $out] || [file size $out] == 0} { fail "$out was not written" }
+if {$write eq "model"} {
+  edit_model $out
+}
 puts "views_timing: wrote $out"

@@ -166,21 +166,24 @@ name    = "pin_out_of_order"
 build   = "python3 tests/cases/make_bad_db.py --case pin_order --db build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb --out build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"
 command = "make final-check"
 says    = "west-edge pins are out of the frozen order"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"]
+needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb",
+           "build/release-1.0/source/build/flow/results/asap7/ste/base/1_2_yosys.v"]
 
 [[fault]]
 name    = "lockup_latch_missing"
 build   = "python3 tests/cases/make_bad_db.py --case lockup_removed --db build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb --out build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"
 command = "make final-check"
 says    = "no lockup latch between"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"]
+needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb",
+           "build/release-1.0/source/build/flow/results/asap7/ste/base/1_2_yosys.v"]
 
 [[fault]]
 name    = "chain_on_synchronizer"
 build   = "python3 tests/cases/make_bad_db.py --case sync_end --db build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb --out build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"
 command = "make final-check"
 says    = "ends on the synchronizer first stage"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"]
+needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb",
+           "build/release-1.0/source/build/flow/results/asap7/ste/base/1_2_yosys.v"]
 
 # The pattern file is written by the own checks, which run beside sign-off,
 # so it exists only once make signoff has ended.
