@@ -179,3 +179,40 @@ listed in the following table. Runs are those of runs/runs.rst.
      - Hold is +1.4 ps at the fast corner in R05, on top of the 8 ps hold uncertainty, which leaves nothing for the drop in hold that flat timing at the top level can bring.
      - The flow repairs hold to 20 ps (was 10 ps), and the ECO stage repairs hold again on sign-off's parasitics. No uncertainty or derate was added.
      - Sign-off ``slack`` in run R08: worst hold +7.6 ps (func and mbist, fast corner), and +9.1 ps in shift and capture. Setup stays at +11.4 ps or more.
+
+4. Review of release 1.0
+========================
+
+A check of release 1.0 from a clean checkout on another machine, and the
+change request that release 1.1 answers, found the cases listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - P1
+     - high
+     - A ``HALT_CLEAR`` that arrives while the cascade runs wins over a band or count limit reached in its ``clk`` cycle, skips the band comparison due in the next cycle, and reopens the cascade with a print still in the pipeline as its reference. A move beyond the band, or the election that reaches ``ELECT_LIMIT``, then passes without a halt, depending only on the phase of a register write.
+     - A clear acts only on a halted block (interface specification, section 5.5, changed in release 1.1). The RTL change is one AND in the cascade control, made on release 1.0's layout with two spare cells (flow/patch.tcl).
+     - ``test=clear_phase``, which sweeps the clear over every ``clk`` phase around a band-exceeding print and around the election that reaches the count. It fails on release 1.0's RTL and passes on release 1.1's, and it runs in sign-off's gate simulation of the patched netlist.
+   * - P2
+     - low
+     - The README's targets table gave the level step as 2 cycles and the MBIST run as 5,311 cycles under "worst over all runs". Sign-off's worst figures, on which the goals are set, are 3 cycles (``bench_max_level_step_cycles``, run ``test=resets``) and 5,511 cycles (``bench_max_mbist_cycles``, run ``test=directed``). The figures given were those of the workload and MBIST runs.
+     - The table gives sign-off's worst figure and names the bench run that gives it.
+     - README of release 1.1, targets table.
+   * - P3
+     - low
+     - A mutant that loads the sell sweep's read-ahead tail on the wrong condition (rtl/ste_sweep.sv, ``ahead_tail``) survives every bench run. The tail reaches the walk only when a level is taken from the read-ahead copy, and the walk uses it only in the word that a halt writes back. Nothing reads that stored tail as a pointer except an accepted insert. A written-back level stays crossed, so the sell watermark cannot follow the last print, every insert at that level commits as rejected (crossed) and drops the word it read, and an insert after the walk has emptied the level writes a fresh word without reading the old tail. Reset, an MBIST start and a ``WINDOW_BASE`` write (which needs both ladders empty) clear the ladders.
+     - None. The mutant is equivalent at the ports, so no bench can kill it, and the design is not changed to remove it.
+     - ``test=clear_phase``, case ``phase_sell_writeback`` (count halt on the second crossed sell level, which the walk takes from the read-ahead copy; inserts and a cancel while halted, time priority after the clear, and a re-crossing of the refilled level). The mutant survives it, as sign-off's ``mutants`` check reports.
+   * - P4
+     - medium
+     - The slow-corner Liberty model was up to 10.0 ps optimistic at the acknowledgment and election outputs against flat timing of the block (runs R09 and R10), and a read-back over every port and corner found up to 17.1 ps at output hold. The model was written with no driver on the clock port, so the first clock-tree buffer saw a sharp edge and came out 11.9 ps fast (29.7 against 41.6 ps at the slow corner), the insertion to the output registers about 10 ps short. Each clock-to-output arc also held only the late arrival, which hold at the chip then read as the early one.
+     - The model session keeps the BUFx2 driver on ``clk``, ``pclk`` and ``tck`` and takes its lumped delay back out of every clock arc. Each output gets a late and an early clock-to-output arc at its sign-off load, and data inputs get the driver's slew on late paths. ``make check-liberty-model`` now times every port at SS, TT and FF and fails on more than 1 ps of optimism.
+     - ``make check-liberty-model`` in run R12 (worst optimism +0.05 ps) and ``make check-liberty-model-bad``, which fails the check with the ``clk`` to ``gw_ack_valid`` arc made 5 ps faster. With the chip's derates applied, input arcs take no derate, which is listed as open in the README.

@@ -338,10 +338,26 @@ The following rules apply to every model.
 
 * A model is used only at the corner at which it was written, with the chip's
   own libraries of that corner.
-* The models are written from constraints without a driving cell, so the
-  clock pin has none and its latency starts at the pin. The chip times ``clk``
-  with the real driver of its own tree, and that driver is counted once. The
-  block's own sign-off assumed a ``BUFx2_ASAP7_75t_L`` on every input.
+* The clock arcs start at the clock pin. The block's tree is timed inside
+  the model with the edge that a ``BUFx2_ASAP7_75t_L`` gives at the pin, as in
+  the block's own sign-off, and that driver's own delay is then taken out of
+  every arc. The chip times ``clk``, ``pclk`` and ``tck`` with the real driver
+  of its own tree, counted once. A much slower edge at the pin than that of a
+  ``BUFx2_ASAP7_75t_L`` lengthens the block's insertion beyond the model.
+* Each output has two clock-to-output arcs, one with the late arrival and one
+  with the early arrival at the sign-off load, kept apart by the conditions
+  ``clk`` and ``!clk``. With no case analysis on ``clk``, a timer takes both,
+  so setup reads the late arc and hold the early one. Data inputs carry the
+  slew of a ``BUFx2_ASAP7_75t_L`` on late paths and an ideal edge on early
+  paths.
+* ``make check-liberty-model`` times each model in a wrapper against flat
+  timing of the block, port by port, and fails where a model is more than
+  1 ps optimistic. The resets ``rst_n``, ``presetn`` and ``trst_n`` and the
+  clock crossings are bounded with ``-ignore_clock_latency``, which a model
+  cannot hold, and ``scan_en`` is held by case analysis, so none of these are
+  compared. With the chip's derates applied, a setup arc takes no cell
+  derate, so input setup reads up to about 36 ps more optimistic than a
+  derated flat run.
 * The SRAM macros have a typical view only, which the slow and fast models use
   as well. No port arc passes through a macro, because every port is one
   register from the pin, so the arcs at the pins do not depend on that view.
