@@ -11,54 +11,68 @@ muxed-D scan, March C- MBIST and an IEEE 1149.1 TAP.
 
 ![Placed design](doc/pictures/ste_placed.png)
 
-The picture shows the placed design of run R08, which run R10 repeated (105.3 x 210.6 um die), drawn
-by flow/picture_placed.py without the supply mesh. Cells are coloured by their
-top-level unit and the ten macros are outlined and labelled. The order-store
-column is at the east edge, the level tables along the north and south edges,
-the gateway and matcher pins on the west edge and the APB, TAP and scan pins
-on the south edge. The routed picture and the static drop maps are in the run
-record (runs/r08_closing.rst).
+The picture shows the placed design of run R08 (105.3 x 210.6 um die), which
+run R10 repeated. Release 1.1 keeps every cell of release 1.0 in place. It is drawn by flow/picture_placed.py without the supply mesh.
+Cells are coloured by their top-level unit and the ten macros are outlined
+and labelled. The order-store column is at the east edge, the level tables
+along the north and south edges, the gateway and matcher pins on the west
+edge and the APB, TAP and scan pins on the south edge. The routed picture and
+the static drop maps of release 1.0 are in the run record
+(runs/r08_closing.rst).
 
 ## Status
 
-Release 1.0 is commit 05ebd82, the design of run R08 (commit 549d02e,
-`SIGNOFF PASS` from a clean checkout). Run R10 rebuilt it on a new machine:
-`make signoff FLOW_CPUS=0-13` from a clean checkout of baa4d3f, with build/
-linked to an empty folder, repeated every stage database and every recorded
-figure of R08 (sign-off's `record` check, 23 of 23), and failed two checks,
-`design` (a bench checker bound inside the design) and `rebuilt` (the views
-were built only after sign-off). Commit 05ebd82 fixes both and changes no
-input of the flow. The same checkout, brought forward to it, then built the
-views, ran the project's own checks and ran `signoff run signoff/ste.toml
---release`, which ended in `SIGNOFF PASS` (31 checks passed; frozen, antenna and
-levels not applicable). The record is runs/r10_release.rst;
-R08's is runs/r08_closing.rst. signoff/pending is empty.
+Release 1.1 is the design of commit 82a2967, with the views of 4691ef2. It changes one rule of the cascade control: a
+`HALT_CLEAR` write acts only if the block is halted when it arrives
+(interface specification, section 5.5). In release 1.0 a clear that arrived
+while the cascade ran could drop a band or count halt, skip the band
+comparison due in the next cycle, or re-reference the cascade to a print
+still in the pipeline, depending only on the phase of the register write.
+Nothing else in the function changed. The change was made on metal and via
+layers only: the patch stage joins a NOR2 and an inverter of one spare group
+of release 1.0's routed database, so that the cascade reads `halt_clear &
+halted` where it read `halt_clear`, and routes the touched nets again. No
+cell of release 1.0 was moved, resized, swapped, added or removed, and the
+clock tree is as it was.
+
+Run R11 tried the patch on a copy of run R10's release 1.0 database (at 6
+threads) and ran the full sign-off on it: every check passed, `frozen` and
+`equiv` included, except `rebuilt` (release 1.0's views were still
+committed) and `faults` (the sign-off copy lacked a netlist, since fixed).
+Its record is runs/r11_patch_trial.rst, and the figures below are its own.
+The release run R12 (release 1.0's database rebuilt from commit 05ebd82 in a
+clean checkout, then `make signoff` and `--release`) has not ended, so
+release 1.1 is not yet signed off. signoff/pending is empty.
+
+Release 1.0 is commit 05ebd82, the design of runs R08 and R10
+(runs/r10_release.rst). It stays buildable as it is (see "Sign-off, views
+and release").
 
 The targets are compared with the release run in the following table. Each
-figure is from run R10 (flow from a clean checkout of commit baa4d3f, release
-sign-off at 05ebd82), whose figures equal run R08's, unless its source says
-otherwise.
+figure is from run R11 (commit 9431dcf) unless its source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Print to first election | 8 cycles | 7 cycles | `signoff` bench, worst over all runs |
-| Stop interval within a level | 1 cycle | 1 cycle | as above |
-| Level step | 4 cycles | 2 cycles | as above |
-| MBIST run, TAP start to all passed | 20,000 cycles | 5,311 cycles (5,130 in the SVF replay on the routed netlist) | as above, `make mbist-replay` |
+| Print to first election | 8 cycles | 7 cycles | `signoff` bench, worst over all runs (every run gives 7) |
+| Stop interval within a level | 1 cycle | 1 cycle | as above (every run gives 1) |
+| Level step | 4 cycles | 3 cycles (`test=resets`; 2 in `test=workload`) | as above |
+| MBIST run, TAP start to all passed | 20,000 cycles | 5,511 cycles (`test=directed`; 5,311 in `test=mbist`, 5,130 in the SVF replay on the routed netlist) | as above, `make mbist-replay` |
+| `HALT_CLEAR` at every phase | no halt lost | 0 mismatches in 76 passes (`test=clear_phase`), RTL and both gate netlists | `signoff` bench and gatesim |
 | Line and branch coverage | 90% each | 99.7% and 99.0%, no exclusions | `signoff` coverage |
 | Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 18 of 20 (90%) | `signoff` mutants |
-| Synthesized cells | 100,000 locked ceiling | 57,015 (5,998 registers) | `signoff` size |
+| Synthesized cells | 100,000 locked ceiling | 57,427 for release 1.1's RTL (release 1.0's layout holds 57,015 and the two spares) | `signoff` size |
+| Metal-only patch | base layers frozen | 0 cells added, removed, resized or moved, 2 spare cells joined, 30 nets rerouted | `signoff` frozen, 6_patch.rpt |
 | Die area | 22,177 um2 | 22,176 um2 (105.3 x 210.6 um, frozen) | `signoff` goals |
-| Slack, four modes, SS/TT/FF | not negative | setup +11.4 ps (capture, SS), +48.5 ps (func, SS), hold +7.6 ps (FF) | `signoff` slack |
-| Clock-pin slew, port-register skew | 60 ps, 5% of the period | 51.8 ps, 26.2 ps | `signoff` clocks |
-| Core utilization | 52% at the outline | 52.0% for the frozen netlist, 54.1% with scan at the floorplan, 57.0% routed | flow/check_floorplan.py |
+| Slack, four modes, SS/TT/FF | not negative | setup +10.8 ps (capture, SS), +48.6 ps (func, SS), hold +7.6 ps (FF) | `signoff` slack |
+| Clock-pin slew, port-register skew | 60 ps, 5% of the period | 51.8 ps, 26.5 ps | `signoff` clocks |
+| Core utilization | 52% at the outline | 52.0% for release 1.0's netlist, 57.0% routed | flow/check_floorplan.py |
 | SLVT share | at most 25% of cells | 0.37% (229 of 62,102) | flow/check_floorplan.py |
 | Scan chains | 12, lengths within 1% | 12 chains of 492 and 493 flops (0.20%), 2 lockup latches | flow/check_floorplan.py, `make scan-sim` |
-| Macro observability in test | share below 1% | 0.43% unobservable, 0.00% uncontrollable (1.95% and 0.60% before the observe registers) | `make macro-cones` |
+| Macro observability in test | share below 1% | 0.43% unobservable, 0.00% uncontrollable | `make macro-cones` (release 1.0's placement) |
 | Power, MBIST run (workload) | recorded | 50.10 mW, of which 36.23 mW macro power as sign-off counts it | `signoff` power |
-| Power, sustained cascade | recorded | 49.15 mW, below the MBIST run | `make power-compare` |
 | Static IR drop | 2.4% | VDD 1.38%, VSS 1.42% | `signoff` ir |
-| Routing, DRC, LVS | no marker | 0 router markers, 0 DRC, LVS clean by trace; 383,024 um of wire | `signoff` routing, drc, lvs |
+| Routing, DRC, LVS | no marker | 0 router markers, 0 DRC, LVS clean by trace; 383,167 um of wire | `signoff` routing, drc, lvs |
+| Liberty models | not optimistic | at most +0.05 ps against flat timing at every port, SS/TT/FF, setup and hold, underated | `make check-liberty-model` |
 | Hand-off views | rebuilt equal | 8 of 8 equal (LEF, three Liberty models, four SDCs) | `signoff` rebuilt |
 | Project faults | each caught | 6 of 6 | `signoff` faults (release run) |
 
@@ -66,36 +80,40 @@ Sign-off counts each macro at the specification's figure (1.6 mW for a
 256x64, 1.0 mW for a 256x32) on top of its Liberty power, whose clock pin
 alone gives about 2.2 mW at 830 MHz. The specification's figures alone give
 12.4 mW for the ten macros, so the locked power figure is stricter than the
-requirement, and it is kept so. The starting utilization of the frozen
-netlist at the outline is 52.0%. The SRAM observe registers, scan, spares,
-the clock tree and repair take it to 57.0% routed.
+requirement, and it is kept so. The power of the sustained cascade
+(`make power-compare`, 49.15 mW in run R10) was not measured again.
 
 ### Closed
 
 - Specification (doc/plan.rst), interface (doc/interface.rst, with the
-  outcome wherever requests meet on one address or resource), integration
-  notes (doc/integration.rst) and test protocol (doc/test_protocol.rst).
+  outcome wherever requests meet on one address or resource, and the clear's
+  rule of release 1.1 with its reason), integration notes
+  (doc/integration.rst) and test protocol (doc/test_protocol.rst).
 - The review table (doc/design_review.rst), with the findings of the review
-  of run R05 (L1 to L6) covered by run R08.
+  of run R05 (L1 to L6) covered by run R08, and those of the release 1.0
+  check (P1 to P4), covered by runs R11 and R12.
 - Python transaction model with its own tests (model/), full RTL at the
   chosen size (rtl/), self-checking testbench with the four figures within
-  their goals, coverage and mutants above their bars.
+  their goals, coverage and mutants above their bars. `test=clear_phase`
+  fails on release 1.0's RTL and passes on release 1.1's.
 - Flow from RTL to GDS with the bump-aligned top grid, spare cell groups,
-  one macro a clock leaf, and a scripted ECO stage on the routed database
-  (flow/eco.tcl, 6_eco.rpt records every change, one in R08 and R10).
-- `SIGNOFF PASS` from a clean checkout (run R08), with the figures of
-  runs/signoff.csv, and the same figures and databases again from a clean
-  checkout on a new machine (run R10).
+  one macro a clock leaf and an ECO stage (release 1.0), and the metal-only
+  patch stage of release 1.1 (flow/patch.tcl), whose report lists the
+  changed registers, the spares used and left, the nets touched and the
+  slack before and after.
+- `SIGNOFF PASS` for release 1.0 (runs R08 and R10). For release 1.1, every
+  check of the trial run R11 passed but `rebuilt` and `faults`, both since
+  fixed (the release run R12 is open).
 - The project's own checks, each seen to fail on its bad case: the scan
   shift and capture simulations, the STIL and SVF replays, the four-state
   reset simulation, the database check of chains, lockup latches, SLVT
-  share, utilization, pins and macros, the macro cone report, the bump list
-  (`make bumps-check-bad`) and the LEF pin check. The Liberty read-back compares slacks within a
-  tolerance and has no bad case.
-- Hand-off views (`make views`) and the machine-readable protocols: STIL for
-  scan, replayed through every chain with one capture, and SVF for MBIST,
-  replayed on the routed netlist with every macro passing and exactly two
-  planted macro faults failing.
+  share, utilization, pins and macros, the macro cone report, the bump list,
+  the LEF pin check and the Liberty read-back (`make check-liberty-model-bad`
+  fails on an arc made 5 ps faster).
+- Hand-off views (`make views`) built from release 1.1's database, and the
+  machine-readable protocols: STIL for scan, replayed through every chain
+  with one capture, and SVF for MBIST, replayed on the routed netlist with
+  every macro passing and exactly two planted macro faults failing.
 - Six project faults under `[[fault]]` in signoff/ste.toml, each caught.
 
 ### Open
@@ -105,40 +123,41 @@ the clock tree and repair take it to 57.0% routed.
   register reaches the ports only through a scan chain, which the RTL
   benches do not have. The gate-level capture case (`make scan-capture`)
   unloads every wrapper's observe register, but with one pattern, and no
-  RTL test reaches these bits. A checker bound into the wrapper modules
-  (commit baa4d3f) compared the test-mode read data with the fold and failed
-  on a planted fault, but sign-off's mutant runs read a flattened netlist in
-  which it has no place, and sign-off's `design` check fails a bench that
-  reaches inside the design, so it was taken out (runs/r10_release.rst).
+  RTL test reaches these bits. A checker bound into the wrapper modules was
+  tried in release 1.0 and taken out, because sign-off's `design` check
+  fails a bench that reaches inside the design (runs/r10_release.rst).
 - Two older mutants survive. One corrupts the tail that the sell sweep reads
-  ahead, which only a halt write-back of a crossed level stores, and the
-  walk empties that level before any insert reads the tail. The other adds
-  idle reads on a buy level-table bank, whose data no unit takes.
+  ahead. `test=clear_phase` now writes such a level back in a count halt
+  and inserts at it while halted, and the mutant still survives, because
+  the tail is read as a pointer only by an accepted insert, and every
+  insert at a written-back level is rejected as crossed (review table, P3).
+  The other adds idle reads on a buy level-table bank, whose data no unit
+  takes.
 - Behaviours that the interface specification states but that a user may
-  not expect: a halt clear in the same cycle as a new limit drops the halt,
-  elections in the two cycles after a clear while not halted are counted in
-  no cascade, and an ELECT_LIMIT lowered below the open cascade's count lets
-  one more election through (doc/interface.rst, sections 5.5 and 6.2).
+  not expect: a clear that arrives one cycle after a new limit finds the
+  block halted and lowers that halt after one cycle (software that writes
+  `HALT_CLEAR` only after reading a halt never meets it), and an
+  ELECT_LIMIT lowered below the open cascade's count lets one more election
+  through (doc/interface.rst, sections 5.5 and 6.2).
+- The Liberty models are compared with flat timing underated. With the
+  chip's derates applied, an input's setup and hold arcs take no derate, so
+  input setup reads up to 35.6 ps and input hold up to 16.6 ps more
+  optimistic than a derated flat run of the block (outputs agree within
+  0.05 ps). doc/integration.rst, section 5.3, says so.
+- The two spare cells lie in group 0, 34 um from the middle of the pins they
+  join, because no group was placed nearer (the south level-table macros
+  and their halos fill the area). Their paths have over 200 ps of slack.
 - No ATPG pattern set and no fault coverage figure are handed over, since no
   pattern generator is installed. The STIL holds protocol patterns only, and
   its capture unload is recorded by a replay of the same netlist, not
   predicted.
 - The replays and gate simulations run without delays. A timing simulation
-  of the MBIST replay with SDF from the final layout was tried and not run
-  to the end: the kit's Verilog models cover RVT cells only (the netlist is
-  almost all LVT), Icarus Verilog ignores their timing checks, and reading
-  the SDF's interconnect section alone would take well over an hour. The
-  timing of the MBIST run is sign-off's `mbist` mode.
-- The slow-corner Liberty model, read back in a wrapper, agrees with flat
-  timing of the block within 7.6 ps at the gateway and matcher inputs and
-  within 10.0 ps at the acknowledgment and election outputs (underated, runs
-  R09 and R10). The outputs differ by more than a few picoseconds, because the
-  model's clock pin carries none of the wire load of the block's clock net.
-- The release commit's own `make signoff` was not run end to end. The flow
-  ran from a clean checkout of baa4d3f, whose flow inputs the release commit
-  leaves unchanged, and the steps after the flow ran one by one at the
-  release commit (runs/r10_release.rst).
-- Margins are thin: hold +7.6 ps at the fast corner, and setup +11.4 ps in
+  of the MBIST replay with SDF was not run (runs/r10_release.rst gives why).
+  The timing of the MBIST run is sign-off's `mbist` mode.
+- Release 1.1 is not yet signed off: run R12 has built release 1.0's final
+  database from a clean checkout of commit 687bf94 (equal to run R10's,
+  sha1 0b35fbbe) and has not finished the patch stage and sign-off.
+- Margins are thin: hold +7.6 ps at the fast corner, and setup +10.8 ps in
   capture on the probe-handle paths into the order-store observe registers.
 - The SRAM timing views are typical only, so every path through a macro and
   the macro power are estimates. The DRC deck ran on 49 of the die's 242
@@ -157,29 +176,43 @@ Icarus Verilog, Python 3 and GNU make. Nothing else is fetched.
     make test
 
 This runs the model's tests, `signoff run signoff/ste.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with
-scan stitching and the constraint, macro and supply checks, the database check
-of floorplan, pins and chains, and `signoff run --early` on the placed
-database. CI runs it through .ci/run (19 minutes at commit ed30d3c on this
-machine).
+lock,design,bench,coverage,mutants` on release 1.1's RTL, release 1.0's flow
+through global placement with scan stitching (extracted from commit 05ebd82)
+and the constraint, macro and supply checks, the database check of
+floorplan, pins and chains, and `signoff run --early` on the placed
+database. CI runs it through .ci/run (19 minutes at commit ffa769e on this machine).
 
 ## Sign-off, views and release
 
     make signoff FLOW_CPUS=0-13 SIGNOFF_ARGS=--record
-    make views
     signoff run signoff/ste.toml --release --out build/signoff/release
 
-`make signoff` rebuilds the flow from the checkout to GDS, runs the ECO stage
-on the routed database, then runs `signoff run signoff/ste.toml` and the
-project's own checks (`make own-checks`) side by side, and ends with the run
-report (`make run-report`: worst paths, placed picture, drop maps). The flow
-repeats exactly only at the same thread count, which `FLOW_CPUS` sets (14 for
-every figure here). Run R08 took 2 h 45 min for all of it; in run R10 the
-flow and sign-off took 2 h 47 min. The hand-off views are built inside the
-target, before the full sign-off, from a parasitics-only sign-off run
-(build/signoff/views-input), since sign-off's `rebuilt` check compares them.
+`make signoff` builds release 1.1 in the following order.
 
-`make views` writes the hand-off views into build/views from the ECO stage's
+1. `make base-final` extracts commit 05ebd82 into build/release-1.0/source
+   and runs that commit's own flow (`make flow-eco`) to release 1.0's final
+   database. A stamp holds the commit, so the stage is redone only when the
+   commit named in flow/flow.mk changes. It takes about 2 h 20 min at 14
+   threads.
+2. `make flow-synth` synthesizes release 1.1's RTL with the same scripts
+   (build/synth), for sign-off's `equiv` check.
+3. `make flow-patch` compares every register of each changed RTL module with
+   release 1.0's (flow/patch_cones.py), joins the spare cells on release
+   1.0's routed database (flow/patch.tcl), routes the touched nets
+   incrementally and writes the ORFS variant `patch` with its GDS. A sha1
+   stamp of the RTL, the patch scripts and the base commit decides when it is
+   redone.
+4. A parasitics-only sign-off and `make views` build the hand-off views.
+5. `signoff run signoff/ste.toml` and the project's own checks
+   (`make own-checks`) run side by side, and the run report follows
+   (`make run-report`: worst paths, placed picture, drop maps).
+
+The flow repeats exactly only at the same thread count, which `FLOW_CPUS`
+sets (14 for every figure here). Release 1.0 is built as it was released
+with `git checkout 05ebd82 && make signoff FLOW_CPUS=0-13`, or, as the start
+of release 1.1, with `make base-final`.
+
+`make views` writes the hand-off views into build/views from the patch stage's
 final database and sign-off's parasitics, as given in the following table.
 
 | View | File in build/views | Committed |
@@ -208,7 +241,7 @@ and doc/test_protocol.rst gives the scan and MBIST protocols.
 | tb/ | self-checking testbench, SRAM models and the four-state reset simulation |
 | model/ | Python transaction model and its tests |
 | constraints/ | one SDC for each mode, with shared port budgets |
-| flow/ | ORFS configuration, floorplan and bump generators, scan stitching, Tcl hooks, ECO stage, views, checks, scan and MBIST replays |
+| flow/ | ORFS configuration, floorplan and bump generators, scan stitching, Tcl hooks, ECO stage (release 1.0), patch stage (release 1.1), views, checks, scan and MBIST replays |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | views/ | committed LEF, Liberty and SDC views |
 | doc/ | specification, interface, integration notes, test protocol, review table, pictures |
