@@ -2,7 +2,7 @@
 # mbist.mk : MBIST SVF program and its gate-level replay
 # ============================================================================
 
-MBIST_RESULTS ?= $(FLOW_WORK)/results/asap7/ste/eco
+MBIST_RESULTS ?= $(ECO_RESULTS)
 MBIST_NETLIST ?= $(wildcard $(MBIST_RESULTS)/6_final.v)
 MBIST_DB      ?= $(firstword $(wildcard $(MBIST_RESULTS)/6_final.odb $(MBIST_RESULTS)/6_1_fill.odb) \
                    $(MBIST_RESULTS)/6_final.odb)
