@@ -25,6 +25,7 @@ R07    06420cb        GDS         +8.8     0        +7.4    0         0      12,
 R08    06420cb        GDS         +11.4    0        +7.6    0         0      12,142      closing run
 R10    06420cb        GDS         +11.4    0        +7.6    0         0      12,142      R08 repeated, release 1.0
 R11    82a2967        patch       +10.8    0        +7.6    0         0      12,142      trial on R10's database
+R12    82a2967        patch       +10.8    0        +7.6    0         0      12,142      release 1.1
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 
 The area column is the synthesized chip area with macros, from the synthesis
@@ -39,5 +40,5 @@ stage database and recorded figure equal, and is the release sign-off of
 version 1.0 (runs/r10_release.rst). Runs R11 and R12 start from release 1.0's
 final database and change metal and via layers only, so their RTL column
 names the RTL that the patch implements. R11 tried the patch on a copy of
-R10's database (runs/r11_patch_trial.rst). Run R12, the release sign-off of
-version 1.1, has not ended.
+R10's database (runs/r11_patch_trial.rst), and R12 is the release sign-off
+of version 1.1 (runs/r12_release_1_1.rst).

@@ -12,11 +12,11 @@ ste,core_area_um2,21498.5
 ste,die_area_um2,22176.2
 ste,excepted_endpoints,1242
 ste,exceptions,42
-ste,hold_slack_ns,0.007616
+ste,hold_slack_ns,0.007623
 ste,max_delays_ns,1.205
 ste,period_ns,1.205
 ste,power_mw,50.0976
-ste,setup_slack_ns,0.011409
-ste,synth_cells,57015
+ste,setup_slack_ns,0.010788
+ste,synth_cells,57427
 ste,timed_endpoints,46890
-ste,wire_length_um,383024
+ste,wire_length_um,383167

@@ -12,17 +12,18 @@ muxed-D scan, March C- MBIST and an IEEE 1149.1 TAP.
 ![Placed design](doc/pictures/ste_placed.png)
 
 The picture shows the placed design of run R08 (105.3 x 210.6 um die), which
-run R10 repeated. Release 1.1 keeps every cell of release 1.0 in place. It is drawn by flow/picture_placed.py without the supply mesh.
+runs R10 and R12 repeated, since release 1.1 keeps every cell of release 1.0
+in place. It is drawn by flow/picture_placed.py without the supply mesh.
 Cells are coloured by their top-level unit and the ten macros are outlined
 and labelled. The order-store column is at the east edge, the level tables
 along the north and south edges, the gateway and matcher pins on the west
 edge and the APB, TAP and scan pins on the south edge. The routed picture and
-the static drop maps of release 1.0 are in the run record
-(runs/r08_closing.rst).
+the static drop maps of release 1.1 are in the run record
+(runs/r12_release_1_1.rst).
 
 ## Status
 
-Release 1.1 is the design of commit 82a2967, with the views of 4691ef2. It changes one rule of the cascade control: a
+Release 1.1 is commit ed8b7e1. It changes one rule of the cascade control: a
 `HALT_CLEAR` write acts only if the block is halted when it arrives
 (interface specification, section 5.5). In release 1.0 a clear that arrived
 while the cascade ran could drop a band or count halt, skip the band
@@ -35,21 +36,24 @@ halted` where it read `halt_clear`, and routes the touched nets again. No
 cell of release 1.0 was moved, resized, swapped, added or removed, and the
 clock tree is as it was.
 
-Run R11 tried the patch on a copy of run R10's release 1.0 database (at 6
-threads) and ran the full sign-off on it: every check passed, `frozen` and
-`equiv` included, except `rebuilt` (release 1.0's views were still
-committed) and `faults` (the sign-off copy lacked a netlist, since fixed).
-Its record is runs/r11_patch_trial.rst, and the figures below are its own.
-The release run R12 (release 1.0's database rebuilt from commit 05ebd82 in a
-clean checkout, then `make signoff` and `--release`) has not ended, so
-release 1.1 is not yet signed off. signoff/pending is empty.
+Run R12 built release 1.1 in a clean clone with build/ linked to an empty
+folder: release 1.0's final database from commit 05ebd82 (`make
+base-final`, equal to run R10's by sha1), the patch stage, then `make signoff
+FLOW_CPUS=0-13 SIGNOFF_ARGS=--record`, which ended in `SIGNOFF PASS` with
+`frozen`, `equiv` and `rebuilt` passing, and `signoff run signoff/ste.toml
+--release`, which ended in `SIGNOFF PASS` (32
+checks passed, antenna and levels not applicable). The
+record is runs/r12_release_1_1.rst, and run R11, the trial of the patch on a
+copy of run R10's database, is in runs/r11_patch_trial.rst. signoff/pending
+is empty.
 
 Release 1.0 is commit 05ebd82, the design of runs R08 and R10
 (runs/r10_release.rst). It stays buildable as it is (see "Sign-off, views
 and release").
 
 The targets are compared with the release run in the following table. Each
-figure is from run R11 (commit 9431dcf) unless its source says otherwise.
+figure is from run R12 (release sign-off at commit ed8b7e1) unless its source
+says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -91,7 +95,7 @@ requirement, and it is kept so. The power of the sustained cascade
   (doc/integration.rst) and test protocol (doc/test_protocol.rst).
 - The review table (doc/design_review.rst), with the findings of the review
   of run R05 (L1 to L6) covered by run R08, and those of the release 1.0
-  check (P1 to P4), covered by runs R11 and R12.
+  check (P1 to P4) covered by run R12.
 - Python transaction model with its own tests (model/), full RTL at the
   chosen size (rtl/), self-checking testbench with the four figures within
   their goals, coverage and mutants above their bars. `test=clear_phase`
@@ -101,9 +105,8 @@ requirement, and it is kept so. The power of the sustained cascade
   patch stage of release 1.1 (flow/patch.tcl), whose report lists the
   changed registers, the spares used and left, the nets touched and the
   slack before and after.
-- `SIGNOFF PASS` for release 1.0 (runs R08 and R10). For release 1.1, every
-  check of the trial run R11 passed but `rebuilt` and `faults`, both since
-  fixed (the release run R12 is open).
+- `SIGNOFF PASS` for release 1.1 with `frozen` passing and with `--release`
+  (run R12), and for release 1.0 (runs R08 and R10).
 - The project's own checks, each seen to fail on its bad case: the scan
   shift and capture simulations, the STIL and SVF replays, the four-state
   reset simulation, the database check of chains, lockup latches, SLVT
@@ -154,9 +157,16 @@ requirement, and it is kept so. The power of the sustained cascade
 - The replays and gate simulations run without delays. A timing simulation
   of the MBIST replay with SDF was not run (runs/r10_release.rst gives why).
   The timing of the MBIST run is sign-off's `mbist` mode.
-- Release 1.1 is not yet signed off: run R12 has built release 1.0's final
-  database from a clean checkout of commit 687bf94 (equal to run R10's,
-  sha1 0b35fbbe) and has not finished the patch stage and sign-off.
+- Run R12 ran `make base-final` at commit 687bf94, the patch stage at
+  ffa769e and `make signoff` at b85bc68, in one checkout brought forward
+  between them. The base stage is pinned to commit 05ebd82 and the patch
+  stage by a sha1 stamp of its inputs, and both were found built, so no
+  stage ran twice, but the release commit's `make signoff` did not start
+  from an empty build folder.
+- In run R12's `make signoff` the SVF replay and its bad cases read release
+  1.0's netlist (flow/mbist.mk named the old variant). Commit ed8b7e1 fixes
+  it, and the replays were run again on the patched netlist (runs/
+  r12_release_1_1.rst).
 - Margins are thin: hold +7.6 ps at the fast corner, and setup +10.8 ps in
   capture on the probe-handle paths into the order-store observe registers.
 - The SRAM timing views are typical only, so every path through a macro and
