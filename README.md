@@ -144,8 +144,8 @@ requirement, and it is kept so. The power of the sustained cascade
   through (doc/interface.rst, sections 5.5 and 6.2).
 - The Liberty models are compared with flat timing underated. With the
   chip's derates applied, an input's setup and hold arcs take no derate, so
-  input setup reads up to 35.6 ps and input hold up to 16.6 ps more
-  optimistic than a derated flat run of the block (outputs agree within
+  input setup reads up to 35.5 ps and input hold up to 16.7 ps more
+  optimistic than a derated flat run of the block in run R12 (outputs agree within
   0.05 ps). doc/integration.rst, section 5.3, says so.
 - The two spare cells lie in group 0, 34 um from the middle of the pins they
   join, because no group was placed nearer (the south level-table macros
