@@ -2,7 +2,7 @@
 # Makefile : build, test and sign-off targets of ste
 # ============================================================================
 
-SIGNOFF      = signoff run signoff/ste.toml -D flow=$(FLOW_WORK) -D synth=$(SYNTH_WORK)
+SIGNOFF      = signoff run signoff/ste1024.toml -D flow=$(FLOW_WORK)
 PLACED_DB    = $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_DB     = $(ECO_RESULTS)/6_final.odb
 CHAIN_PLAN   = $(FLOW_RESULTS)/ste_scan_chains.json
@@ -51,20 +51,19 @@ model-test:
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-early: base-global-place flow-check
+early: flow-global-place flow-check
 	$(SIGNOFF) --early $(PLACED_DB) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every result is rebuilt from the checkout, release 1.0's final database and
-# the patch stage included, and
+# Every result is rebuilt from the checkout, the ECO stage included, and
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
 # project's own checks run beside the sign-off command, and the target fails
 # if either failed. The hand-off views are built first, from a sign-off run
 # of the final database's parasitics alone, since sign-off's rebuilt check
 # compares the committed views with them.
-signoff: flow-patch flow-synth
+signoff: flow-eco
 	mkdir -p build/signoff
 	$(SIGNOFF) --only parasitics --out $(VIEWS_SIGNOFF) > build/signoff/views-input.log 2>&1 \
 	  || { tail -20 build/signoff/views-input.log; exit 1; }
@@ -103,14 +102,14 @@ final-check:
 # The committed bump list must be the one that the grid of this build gives.
 bumps-check:
 	mkdir -p build/signoff
-	python3 flow/bump_sources.py --db $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/ste.bumps.toml
-	diff signoff/ste.bumps.toml build/signoff/ste.bumps.toml
+	python3 flow/bump_sources.py --db $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/ste1024.bumps.toml
+	diff signoff/ste1024.bumps.toml build/signoff/ste1024.bumps.toml
 
 # A bump list with one bump moved must differ from the one the grid gives.
 bumps-check-bad: bumps-check
 	mkdir -p build/signoff/cases
-	python3 tests/cases/bumps_move.py --bumps signoff/ste.bumps.toml --out build/signoff/cases/ste.bumps.toml
-	if diff -q build/signoff/cases/ste.bumps.toml build/signoff/ste.bumps.toml; then \
+	python3 tests/cases/bumps_move.py --bumps signoff/ste1024.bumps.toml --out build/signoff/cases/ste1024.bumps.toml
+	if diff -q build/signoff/cases/ste1024.bumps.toml build/signoff/ste1024.bumps.toml; then \
 	  echo "bumps-check-bad: ERROR the moved bump was not seen"; exit 1; \
 	else \
 	  echo "bumps-check-bad: the moved bump was seen"; \
@@ -120,7 +119,7 @@ bumps-check-bad: bumps-check
 power-compare:
 	mkdir -p build/signoff
 	sed -e 's/^workload = .*/workload = "test=workload"/' -e 's/^from_ns  = .*/from_ns  = "cascade_start_ns"/' \
-	    -e 's/^to_ns    = .*/to_ns    = "cascade_end_ns"/' signoff/ste.toml > build/signoff/ste_cascade.toml
+	    -e 's/^to_ns    = .*/to_ns    = "cascade_end_ns"/' signoff/ste1024.toml > build/signoff/ste_cascade.toml
 	signoff run build/signoff/ste_cascade.toml --only power --out build/signoff/power-cascade
 	$(SIGNOFF) --only power --out build/signoff/power-mbist
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK        ?= build/release-1.0/source/build/flow
+FLOW_WORK        ?= build/flow
 SIGNOFF_OUT      ?= build/signoff/ste
 REPORT_WORK      ?= build/report
 REPORT_CPUS      ?= 12,13
@@ -88,7 +88,7 @@ picture-ir:
 # ----------------------------------------------------------------------------
 # Routed picture
 # ----------------------------------------------------------------------------
-ROUTED_GDS ?= $(FLOW_WORK)/results/asap7/ste/patch/6_final.gds
+ROUTED_GDS ?= $(FLOW_WORK)/results/asap7/ste/eco/6_final.gds
 
 picture-routed:
 	test -r $(ROUTED_GDS) || { echo "picture-routed: ERROR missing input $(ROUTED_GDS)"; exit 1; }

@@ -3,8 +3,8 @@
 # ============================================================================
 
 export FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK   ?= build/release-1.0/source/build/flow
-FINAL_DB    ?= $(FLOW_WORK)/results/asap7/ste/patch/6_final.odb
+FLOW_WORK   ?= build/flow
+FINAL_DB    ?= $(FLOW_WORK)/results/asap7/ste/eco/6_final.odb
 FINAL_GDS   ?= $(dir $(FINAL_DB))6_final.gds
 SIGNOFF_OUT ?= build/signoff/ste
 PIN_PLAN    ?= $(FLOW_WORK)/floorplan/ste_pins.tcl

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ste #(
-  parameter int WINDOW_TICKS = 768
+  parameter int WINDOW_TICKS = 1024
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,33 +1,22 @@
 # ============================================================================
-# ste.toml : sign-off configuration of the flat ste level
+# ste1024.toml : sign-off configuration of the flat ste1024 level
 # ============================================================================
 
-include = ["signoff/ste.limits.toml", "signoff/ste.bumps.toml"]
+include = ["signoff/ste1024.limits.toml", "signoff/ste1024.bumps.toml"]
 design  = "design.json"
 patience = 3
 
-# Release 1.0's work folder, which holds the patch variant of release 1.1,
-# and the synthesis of release 1.1's RTL.
+# The flow's work folder; another variant is judged with -D flow=FOLDER.
 [vars]
-flow  = "build/release-1.0/source/build/flow"
-synth = "build/synth"
+flow = "build/flow"
 
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "$synth/results/asap7/ste/base/1_2_yosys.v"
-odb   = "$flow/results/asap7/ste/patch/6_final.odb"
-gds   = "$flow/results/asap7/ste/patch/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Metal-only patch
-# ----------------------------------------------------------------------------
-# Release 1.1 joins spare cells of release 1.0's routed database, so every
-# cell, place and base layer of release 1.0 must stay.
-[frozen]
-start = "$flow/results/asap7/ste/eco/6_final.odb"
-keep  = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+synth = "$flow/results/asap7/ste/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/ste/eco/6_final.odb"
+gds   = "$flow/results/asap7/ste/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -163,51 +152,51 @@ built     = "build/views/ste_*.sdc"
 # paths, so that only the copy changes.
 [[fault]]
 name    = "pin_out_of_order"
-build   = "python3 tests/cases/make_bad_db.py --case pin_order --db build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb --out build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"
+build   = "python3 tests/cases/make_bad_db.py --case pin_order --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
 command = "make final-check"
 says    = "west-edge pins are out of the frozen order"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb",
-           "build/release-1.0/source/build/flow/results/asap7/ste/base/1_2_yosys.v"]
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb",
+           "build/flow/results/asap7/ste/base/1_2_yosys.v"]
 
 [[fault]]
 name    = "lockup_latch_missing"
-build   = "python3 tests/cases/make_bad_db.py --case lockup_removed --db build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb --out build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"
+build   = "python3 tests/cases/make_bad_db.py --case lockup_removed --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
 command = "make final-check"
 says    = "no lockup latch between"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb",
-           "build/release-1.0/source/build/flow/results/asap7/ste/base/1_2_yosys.v"]
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb",
+           "build/flow/results/asap7/ste/base/1_2_yosys.v"]
 
 [[fault]]
 name    = "chain_on_synchronizer"
-build   = "python3 tests/cases/make_bad_db.py --case sync_end --db build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb --out build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"
+build   = "python3 tests/cases/make_bad_db.py --case sync_end --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
 command = "make final-check"
 says    = "ends on the synchronizer first stage"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb",
-           "build/release-1.0/source/build/flow/results/asap7/ste/base/1_2_yosys.v"]
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb",
+           "build/flow/results/asap7/ste/base/1_2_yosys.v"]
 
 # The pattern file is written by the own checks, which run beside sign-off,
 # so it exists only once make signoff has ended.
 [[fault]]
 name    = "scan_chain_cut"
-build   = "python3 tests/cases/make_bad_db.py --case chain_break --db build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb --out build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb"
+build   = "python3 tests/cases/make_bad_db.py --case chain_break --db build/flow/results/asap7/ste/eco/6_final.odb --out build/flow/results/asap7/ste/eco/6_final.odb"
 command = "make scan-replay"
 says    = "ScanStructures do not match the netlist"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.odb", "build/stil/ste_scan.stil"]
+needs   = ["build/flow/results/asap7/ste/eco/6_final.odb", "build/stil/ste_scan.stil"]
 release = true
 
 [[fault]]
 name    = "macro_stuck_bit"
 patch   = "tests/faults/macro_stuck_bit.patch"
 command = "make mbist-replay"
-says    = "failing macros (1 of 10): u_engine.u_order_store[2].u_sram.u_macro"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.v"]
+says    = "failing macros (1 of 12): u_engine.u_order_store[2].u_sram.u_macro"
+needs   = ["build/flow/results/asap7/ste/eco/6_final.v"]
 
 [[fault]]
 name    = "svf_wrong_code"
 patch   = "tests/faults/svf_wrong_code.patch"
 command = "make mbist-replay"
 says    = "MISMATCH"
-needs   = ["build/release-1.0/source/build/flow/results/asap7/ste/patch/6_final.v"]
+needs   = ["build/flow/results/asap7/ste/eco/6_final.v"]
 
 # ----------------------------------------------------------------------------
 # Power
