@@ -10,9 +10,9 @@ module ste_tb;
   // Specification values
   // ==========================================================================
 
-  localparam int     WINDOW      = 768;
+  localparam int     WINDOW      = 1024;
   localparam int     ENTRIES     = 1024;
-  localparam int     MACROS      = 10;
+  localparam int     MACROS      = 12;
   localparam int     STATUS_BITS = 2 + 2 * MACROS;
   localparam int     MAX_ORDERS  = 65536;
   localparam int     PRINT_LOG   = 4096;
