@@ -14,10 +14,13 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 # Targets and kit figures (um)
 # ----------------------------------------------------------------------------
-# The outline was frozen with the RTL, as the 2:1 die whose core the
-# synthesized cells with scan and the macros filled to 52%.
-DIE_WIDTH   = 105.3
-DIE_HEIGHT  = 210.6
+# The outline is frozen with the netlist, as the 2:1 die whose core the
+# synthesized cells with scan and the macros fill to 52%. --candidate sizes
+# it again from the current synthesis.
+DIE_WIDTH   = 113.94
+DIE_HEIGHT  = 227.88
+UTILIZATION = 0.52
+OUTLINE_STEP = 0.27
 CHANNEL     = 14.0
 PAIR_GAP    = 15.12
 STACK_GAP   = 0.96
@@ -110,6 +113,14 @@ def netlist_macros(netlist, masters):
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+def candidate_outline(area):
+    """2:1 die on the placement grid whose core the area fills nearest 52%."""
+    core = area / UTILIZATION
+    width = (6 * MARGIN + math.sqrt(36 * MARGIN ** 2 - 8 * (4 * MARGIN ** 2 - core))) / 4
+    width = round(round(width / OUTLINE_STEP) * OUTLINE_STEP, 4)
+    return width, round(2 * width, 4)
+
+
 # ----------------------------------------------------------------------------
 # Macro slots
 # ----------------------------------------------------------------------------
@@ -157,13 +168,15 @@ def place_macros(macros, sizes, die_width, die_height):
     # Level tables go along the north and south edges, west of the column. With
     # an odd bank count the last table is left without a partner, and as MY its
     # pins face the channel in front of the order store.
+    # The rows stand centred between the west edge and the order store. A
+    # channel under 14 um on either side starves the west pins and the store's
+    # pins of routing, so such an outline is refused.
     _, row_width = level_row(macros["buy_table"], table_width, 0.0)
     spare = store_x - left - row_width
-    if spare < CHANNEL:
-        sys.exit(f"floorplan: the core leaves {spare:.2f} um beside the level tables")
     west_gap = round(math.floor(spare / 2 / SITE_WIDTH) * SITE_WIDTH, 4)
-    if west_gap < CHANNEL:
-        west_gap = 0.0
+    if west_gap < CHANNEL or spare - west_gap < CHANNEL:
+        sys.exit(f"floorplan: the core leaves {west_gap:.2f} and {spare - west_gap:.2f} um beside "
+                 f"the level tables, under the {CHANNEL} um channel")
 
     buy, _ = level_row(macros["buy_table"], table_width, left + west_gap)
     for bank, x, orient in buy:
@@ -274,14 +287,14 @@ def place_pins(slots, die_width, die_height):
     middle = die_height / 2
     west_blocked = [(s["y"] - PIN_MARGIN, s["y"] + s["height"] + PIN_MARGIN)
                     for s in slots if s["x"] < left + 0.1]
-    south_blocked = [(s["x"] - PIN_MARGIN, s["x"] + s["width"] + PIN_MARGIN)
-                     for s in slots if s["y"] < bottom + 0.1]
 
     north = free_spans(middle + PIN_MARGIN, top - PIN_MARGIN, west_blocked)
     south = free_spans(bottom + PIN_MARGIN, middle - PIN_MARGIN, west_blocked)
     west = spread(WEST_NORTH, north, True) + spread(WEST_SOUTH, south, True)
 
-    edge = free_spans(left + PIN_MARGIN, right - PIN_MARGIN, south_blocked)
+    # South pins lie in the margin below the tables' edge on M5, which the
+    # macros leave free, so their places follow the die alone.
+    edge = [(left + PIN_MARGIN, right - PIN_MARGIN)]
     centre = centred(len(SOUTH_CENTRE), edge, die_width / 2, SOUTH_PITCH)
     south_pins = pack(SOUTH_WEST, edge, left + PIN_MARGIN, SOUTH_PITCH)
     south_pins += pack(SOUTH_CENTRE + SOUTH_EAST, edge, centre, SOUTH_PITCH)
@@ -371,6 +384,8 @@ def synthesized_area(work):
 def main():
     parser = argparse.ArgumentParser(description="ste floorplan from the synthesized netlist")
     parser.add_argument("--work", default="build/flow", help="ORFS WORK_HOME")
+    parser.add_argument("--candidate", action="store_true",
+                        help="size the outline from this synthesis instead of the frozen one")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -381,6 +396,8 @@ def main():
     macros = netlist_macros(netlist, list(macro_sizes))
 
     width, height = DIE_WIDTH, DIE_HEIGHT
+    if args.candidate:
+        width, height = candidate_outline(cell_area + scan_area + macro_area)
     slots = place_macros(macros, macro_sizes, width, height)
     west, south = place_pins(slots, width, height)
 
