@@ -9,16 +9,18 @@ Goosefish-STE integration notes
 1. Block
 ========
 
-``ste`` is a flat ASAP7 hard block with a die of 105.3 x 210.6 um, whose
-origin is its south-west corner. The chip places sixteen copies, one for each
-actively traded contract. Each copy abuts its gateway and its matcher on the
-long west edge and takes APB, TAP, scan, ``clk`` and ``rst_n`` on the south
-edge. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry the
-supply mesh.
+``ste`` is a flat ASAP7 hard block. Release 2.0, signed off as level
+``ste1024``, has a window of 1,024 ticks, twelve SRAM macros and a die of
+113.94 x 227.88 um, whose origin is its south-west corner. The chip places
+sixteen copies, one for each actively traded contract. Each copy abuts its
+gateway and its matcher on the long west edge and takes APB, TAP, scan,
+``clk`` and ``rst_n`` on the south edge. Signals are routed on M1 to M7
+inside the block, and M8 and M9 carry the supply mesh.
 
-Figures that name run R08 come from the sign-off of run R08 (commit
-549d02e), the closing run, which passed every sign-off check. Every other
-figure follows from the RTL, the constraints or the floorplan scripts.
+Every figure in sections 2 to 4 and in section 6 follows from the RTL, the
+constraints or the floorplan scripts of release 2.0. Release 2.0 has no
+routed and signed-off layout yet, so these sections give no slack, skew,
+power or drop of the block.
 
 2. Pins
 =======
@@ -27,47 +29,49 @@ figure follows from the RTL, the constraints or the floorplan scripts.
 -------------
 
 The west edge carries the gateway and matcher interfaces on M4, in the order
-that was frozen with the outline (Goosefish-STE interface specification,
-section 3). The gateway pins fill the north half of the edge, above the die
-centre at y = 105.3 um, and the matcher pins the south half. Within each
-interface the order is valid, ready, then data from the most significant bit
-down. Each half spreads its pins evenly over the free M4 tracks at a mean
-pitch of about 0.5 um, and every pin is 0.192 um deep and 0.024 um wide. The pin positions at x = 0 are given
-in the following table, from north to south.
+that was frozen with the outline of release 1.0 (Goosefish-STE interface
+specification, section 3). The gateway pins fill the north half of the edge,
+above the die centre at y = 113.94 um, and the matcher pins the south half.
+Within each interface the order is valid, ready, then data from the most
+significant bit down. Each half spreads its pins evenly over the free M4
+tracks at a mean pitch of about 0.55 um, and every pin is 0.192 um deep and
+0.024 um wide. The pin positions at x = 0 are given in the following table,
+from north to south.
 
 =====  ========================  ===  =============  ============
 Order  Pins                      Dir  First y (um)   Last y (um)
 =====  ========================  ===  =============  ============
-1      ``gw_order_valid``        in   207.276
-2      ``gw_order_ready``        out  206.796
-3      ``gw_order_data[127:0]``  in   206.268        141.324
-4      ``gw_ack_valid``          out  140.796
-5      ``gw_ack_ready``          in   140.316
-6      ``gw_ack_data[63:0]``     out  139.788        107.580
-7      ``mt_print_valid``        in   103.020
-8      ``mt_print_ready``        out  102.540
-9      ``mt_print_data[63:0]``   in   102.012        69.948
-10     ``mt_elect_valid``        out  69.468
-11     ``mt_elect_ready``        in   68.940
-12     ``mt_elect_data[127:0]``  out  68.412         3.804
+1      ``gw_order_valid``        in   224.556
+2      ``gw_order_ready``        out  223.980
+3      ``gw_order_data[127:0]``  in   223.452        152.892
+4      ``gw_ack_valid``          out  152.316
+5      ``gw_ack_ready``          in   151.788
+6      ``gw_ack_data[63:0]``     out  151.212        116.220
+7      ``mt_print_valid``        in   111.660
+8      ``mt_print_ready``        out  111.084
+9      ``mt_print_data[63:0]``   in   110.556        75.708
+10     ``mt_elect_valid``        out  75.180
+11     ``mt_elect_ready``        in   74.604
+12     ``mt_elect_data[127:0]``  out  74.076         3.900
 13     ``mt_halt``               out  3.324
 =====  ========================  ===  =============  ============
 
-The insert unit is placed behind the gateway pins, and the election unit and
-cascade control behind the matcher pins (Goosefish-STE specification, section
-8.2). A neighbour that presents its pins in the same order therefore connects
-with straight wires across the abutment.
+The pins keep the order of release 1.0, but the edge is 17.28 um longer, so
+their positions differ from those of release 1.x. The insert unit is placed behind the
+gateway pins, and the election unit and cascade control behind the matcher
+pins (Goosefish-STE specification, section 8.2). A neighbour that presents
+its pins in the same order at the same positions connects with straight wires
+across the abutment.
 
 2.2 South edge
 --------------
 
 The south edge carries the other 115 pins on M5 at a 0.24 um pitch, 0.024 um
-wide and 0.192 um deep. The pins skip the spans in front of the sell level
-tables, with 2 um kept clear on each side. For that reason ``apb_prdata[2:0]``
-lie east of ``sell_table[0]``, and ``clk`` and ``rst_n`` lie in the pin channel
-west of ``sell_table[1]``, because that table covers the edge centre at
-52.65 um. The positions at y = 0 are given in the following table, from west to
-east.
+wide and 0.192 um deep. They lie in the die margin below the core, which the
+level tables leave free on M5, so no span of the edge is skipped. APB and TAP
+pins are packed from the west, ``clk`` and ``rst_n`` are centred on the die
+centre at x = 56.97 um, and the scan pins follow them to the east. The
+positions at y = 0 are given in the following table, from west to east.
 
 ========================  ===  =============  ============
 Pins                      Dir  First x (um)   Last x (um)
@@ -79,21 +83,23 @@ Pins                      Dir  First x (um)   Last x (um)
 ``apb_pwrite``            in   4.044
 ``apb_paddr[11:0]``       in   4.284          7.260
 ``apb_pwdata[31:0]``      in   7.500          14.988
-``apb_prdata[31:3]``      out  15.228         21.948
-``apb_prdata[2:0]``       out  34.524         35.052
-``apb_pready``            out  35.292
-``apb_pslverr``           out  35.532
-``tck``                   in   35.772
-``trst_n``                in   36.012
-``tap_tms``               in   36.252
-``tap_tdi``               in   36.540
-``tap_tdo``               out  36.780
-``clk``                   in   45.372
-``rst_n``                 in   45.612
-``scan_en``               in   66.348
-``scan_in[11:0]``         in   66.588         69.228
-``scan_out[11:0]``        out  69.468         72.108
+``apb_prdata[31:0]``      out  15.228         22.668
+``apb_pready``            out  22.908
+``apb_pslverr``           out  23.148
+``tck``                   in   23.388
+``trst_n``                in   23.628
+``tap_tms``               in   23.868
+``tap_tdi``               in   24.108
+``tap_tdo``               out  24.348
+``clk``                   in   56.844
+``rst_n``                 in   57.084
+``scan_en``               in   57.324
+``scan_in[11:0]``         in   57.564         60.204
+``scan_out[11:0]``        out  60.444         63.084
 ========================  ===  =============  ============
+
+Each bus runs from its most significant bit at the first position to bit 0
+at the last.
 
 3. Supply
 =========
@@ -104,9 +110,8 @@ Pins                      Dir  First x (um)   Last x (um)
 The top grid of the block is designed from the chip's bump grid. The block
 assumes that the bumps of each rail lie on a 50 um pitch in x and y, counted
 from its origin, with VDD bumps at (2.65 + 50i, 30.3 + 50j) um and VSS bumps
-at (27.65 + 50i, 5.3 + 50j) um. The two rails then form a checkerboard on a
-25 um lattice centred on the die. The bumps that land on the block are given
-in the following table.
+at (27.65 + 50i, 5.3 + 50j) um. The bumps that land on the block are given in
+the following table.
 
 ======  ======================  ====================================  =====
 Rail    Columns x (um)          Rows y (um)                           Bumps
@@ -115,13 +120,18 @@ VDD     2.65, 52.65, 102.65     30.3, 80.3, 130.3, 180.3              12
 VSS     27.65, 77.65            5.3, 55.3, 105.3, 155.3, 205.3        10
 ======  ======================  ====================================  =====
 
-The pattern is symmetric about the die centre (52.65, 105.3 um), so a copy
-placed in R0, MX, MY or R180 sees the same bump positions from its own
-south-west corner. Because each rail repeats every 50 um, copies that share
+Because each rail repeats every 50 um, copies in one orientation that share
 one uniform bump array must have origins that differ by multiples of 50 um in
-x and in y. Copies abutted at the die pitch of 105.3 um do not meet this, so
-the chip must either space the copies on a multiple of 50 um or give each copy
-a bump map of its own at the positions above.
+x and in y. Copies abutted at the die pitch (113.94 um across, 227.88 um
+along the long edge) do not meet this, so the chip must either space the
+copies on a multiple of 50 um or give each copy a bump map of its own at the
+positions above.
+
+Unlike the 1.x die, the 2.0 die is not symmetric about its centre with
+respect to the bump pattern. A mirrored copy sees the pattern shifted from
+its own south-west corner. On one uniform bump array a copy in MY must sit
+8.64 um further west, modulo 50 um, than a copy in R0, a copy in MX 17.28 um
+further south, and a copy in R180 both.
 
 3.2 Supply pins
 ---------------
@@ -129,23 +139,11 @@ a bump map of its own at the positions above.
 The supply pins are the M9 straps of VDD and VSS. Each bump column carries a
 bus of five M9 straps of its rail, 2.0 um wide at a 5 um pitch with the middle
 strap on the bump, and each bump row a bus of five M8 straps laid out the same
-way. The middle straps of a bus cross on the bump. The grid was designed for
+way. The middle straps of a bus cross on the bump. The grid is designed for
 bumps on those crossings, and sign-off feeds each rail at its bumps only. The
 buses repeat every 50 um from the core edge and stop at the core (x from 1.08
-to 104.22 um), so the two edge buses of VDD keep three straps each. The M9
-straps run the height of the core and are placed as given in the following
-table.
-
-======  =========================================================================
-Rail    M9 strap centres x (um)
-======  =========================================================================
-VDD     2.65, 7.65, 12.65, 42.65, 47.65, 52.65, 57.65, 62.65, 92.65, 97.65, 102.65
-VSS     17.65, 22.65, 27.65, 32.65, 37.65, 67.65, 72.65, 77.65, 82.65, 87.65
-======  =========================================================================
-
-The M8 straps of VDD lie at y = 20.3 to 40.3 um and every 50 um above, and
-those of VSS at 5.3 to 15.3 um and at 45.3 to 65.3 um and every 50 um above,
-up to the top of the core.
+to 112.86 um, y from 1.08 to 226.80 um), so a bus next to the core edge keeps
+only the straps that fit inside it. The M9 straps run the height of the core.
 
 3.3 Static IR drop
 ------------------
@@ -157,47 +155,22 @@ bumps to its cells, at the workload's power, against 3% / 1.25 = 2.4%. The
 drop in the package, the bumps and the chip grid above them adds to the
 block's drop, so it must fit in what the block leaves of 3% at 1.25 times the
 workload's power. At the block's limit nothing is left, so the chip's share is
-only the block's margin below 2.4%.
-
-The shares in run R08, which was built with the top grid of section 3.1, are
-given in the following table.
-
-======  ==========================  =======================  ===========================
-Rail    Block drop at the workload  Block drop at 1.25x      Left for package and chip
-======  ==========================  =======================  ===========================
-VDD     1.38% (9.64 mV)             1.72%                    1.28% (8.9 mV)
-VSS     1.42% (9.92 mV)             1.77%                    1.23% (8.6 mV)
-======  ==========================  =======================  ===========================
-
-In run R08 the worst drop of each rail lies at a clock buffer, at (35.75,
-8.91) um for VDD and at (66.91, 183.60) um for VSS.
+only the block's margin below 2.4%, scaled by 1.25.
 
 Sign-off adds the specification's macro power to the Liberty power of each
-macro, so it counts about three times the macro power of the specification
-(Goosefish-STE specification, section 8.3). The workload of run R08, the
-MBIST run, draws 50.10 mW at the typical corner, of which 36.23 mW is macro
-power, so the drop above overstates the drop at the specification's power.
+macro, so it counts nearly three times the macro power of the specification
+(Goosefish-STE specification, section 8.4). The drop that sign-off reports
+therefore overstates the drop at the specification's power.
 
 3.4 Leakage and SLVT share
 --------------------------
 
 SLVT cells are limited to 25% of the cells, because the sixteen copies share
-the chip's leakage budget. The share and the leakage at the typical corner are
-given in the following table. The leakage is summed from the instance table of
-sign-off's power analysis, and the macro figure rests on the typical-only
-SRAM view, so it is an estimate. Leakage at the slow and fast corners was not
-reported.
-
-=====================================  ======================  ======================
-Figure                                 One copy                Sixteen copies
-=====================================  ======================  ======================
-SLVT cells                             229 of 62,102 (0.37%)   3,664
-Standard-cell leakage, typical corner  0.08 mW                 1.3 mW
-Macro leakage, typical view            1.29 mW                 20.6 mW
-=====================================  ======================  ======================
-
-All figures in this table are from run R08. The cell count leaves out fill,
-decap and tap cells and the macros.
+the chip's leakage budget. flow/check_floorplan.py measures the share on the
+routed database, leaving out fill, decap and tap cells and the macros. The
+leakage of one copy is summed from the instance table of sign-off's power
+analysis at the typical corner. The macro part rests on the typical-only SRAM
+view, so it is an estimate, and sixteen copies draw sixteen times it.
 
 4. Clocks and resets
 ====================
@@ -218,11 +191,11 @@ Clock      Frequency     Period     Source and use
 ``tck``    25 MHz        40 ns      TAP clock, shared by all copies
 =========  ============  =========  =================================================
 
-The block was signed off with a clock uncertainty of 36 ps for setup and 8 ps
+The block is signed off with a clock uncertainty of 36 ps for setup and 8 ps
 for hold, a derate of 5% on cells and nets, and 10% on the macros, which have
-a typical view only. Its port registers are clocked within 60 ps of the mean
-clock arrival (26.2 ps at the slow corner in run R08), and the clock-pin slew
-inside the block is at most 60 ps (51.8 ps at the typical corner in run R08).
+a typical view only. Its port registers must be clocked within 60 ps (5% of
+the period) of the mean clock arrival, and the clock-pin slew inside the
+block is held to 60 ps.
 
 4.2 Resets
 ----------
@@ -269,7 +242,7 @@ each port path inside the block is one register from the pin. The budgets in
 the following table are the external share of the period. Each delay is
 counted at the pin from the mean arrival of the clock at the block's
 registers, and every minimum delay is 0. In the block's sign-off every input
-was driven by a ``BUFx2_ASAP7_75t_L`` and every output carried the load given.
+is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries the load given.
 
 =======  ===  ==============================================  ======  ==========  ======
 Group    Dir  Ports                                           Clock   Max delay   Load
@@ -390,29 +363,34 @@ Instruction register                     64 bits (16 x 4)
 One copy addressed, 15 in ``BYPASS``     15 bits plus the addressed register
 ``SCAN_MODE`` in every copy              16 bits
 ``MBIST_RUN`` in every copy              32 bits
-``MBIST_STATUS`` in every copy           352 bits (16 x 22)
+``MBIST_STATUS`` in every copy           416 bits (16 x 26)
 ``IDCODE`` in every copy                 512 bits
 =======================================  ======================================
 
 Every copy captures 0001 in its instruction register and has the same
 IDCODE (32'h15E7_0001), so an instruction scan or an IDCODE read checks the
-chain, but a copy is identified only by its position in it. The path from
-``tap_tdo`` of one copy to ``tap_tdi`` of the next starts at the falling
-``tck`` edge, so it has half a ``tck`` period (20 ns) less the ``tck`` skew
-between the two copies. The chip times it with the Liberty models.
+chain, but a copy is identified only by its position in it. Releases 1.x and
+2.0 have the same IDCODE, so the window of a copy is read from its ``ID``
+register over APB. The path from ``tap_tdo`` of one copy to ``tap_tdi`` of the
+next starts at the falling ``tck`` edge, so it has half a ``tck`` period
+(20 ns) less the ``tck`` skew between the two copies. The chip times it with
+the Liberty models.
 
 6.2 Scan
 --------
 
-The sixteen copies have 16 x 12 = 192 chains. In run R08 each chain holds 492
-or 493 flip-flops, including the 448 flip-flops of the SRAM observe registers
-(6 x 32 + 4 x 64), so a load at 100 MHz takes 4.93 us. Bringing every chain out
-needs 192 scan inputs and 192 scan outputs. Because the copies are identical,
-the chip can also feed the same 12 scan inputs to several copies, provided that
-each copy's outputs are still observed on their own pins or through a
-compactor of the chip. If the chip joins chains of different copies into one,
-it must place a lockup latch at each join, because the copies sit on different
-branches of the ``clk`` tree.
+The sixteen copies have 16 x 12 = 192 chains. Each copy scans every
+flip-flop outside its TAP, including the 512 flip-flops of its twelve SRAM
+observe registers (8 x 32 + 4 x 64), in twelve chains whose lengths agree
+within 1%. A load at 100 MHz takes as many shift cycles as the longest chain
+holds flip-flops. The chains of a build, with their lengths, are listed in
+its STIL file (Goosefish-STE test protocol, section 2.8). Bringing every
+chain out needs 192 scan inputs and 192 scan outputs. Because the copies are
+identical, the chip can also feed the same 12 scan inputs to several copies,
+provided that each copy's outputs are still observed on their own pins or
+through a compactor of the chip. If the chip joins chains of different copies
+into one, it must place a lockup latch at each join, because the copies sit
+on different branches of the ``clk`` tree.
 
 ``SCAN_MODE`` must be set in every copy whose chains are shifted, and
 ``scan_en`` can be shared. The chip's clock source must give the block's
@@ -427,10 +405,11 @@ MBIST can be started in one copy with the other fifteen in ``BYPASS``, or in
 all copies at once by loading ``MBIST_RUN`` in every instruction register and
 setting the run request of each copy in one data scan. The copies then start
 within a ``clk`` cycle or two of each other, at the synchronized edge of their
-own request. A read of all sixteen status registers takes 352 ``tck`` cycles
-(14 us), which is longer than the run itself, so a broadcast run is best read
-once after a fixed wait. A wait of 20,000 ``clk`` cycles (24.1 us) covers the
-bound of the specification. A broadcast run draws sixteen times the workload
-of one copy (50.10 mW each in run R08, 802 mW in all), which the chip's supply
-must carry, or the copies are started in groups. The sequences and the
-status bits are given in the Goosefish-STE test protocol, section 3.
+own request. A read of all sixteen status registers is a data scan of 416
+bits, which takes 421 ``tck`` cycles (16.8 us) and so lasts longer than the
+run itself (about 5,130 ``clk`` cycles, 6.2 us). A broadcast run is therefore
+best read once after a fixed wait. A wait of 20,000 ``clk`` cycles (24.1 us)
+covers the bound of the specification. A broadcast run draws sixteen times
+the MBIST power of one copy, which the chip's supply must carry, or the
+copies are started in groups. The sequences and the status bits are given in
+the Goosefish-STE test protocol, section 3.
