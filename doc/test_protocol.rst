@@ -43,7 +43,7 @@ Instruction       Code  TDI, bit 0 first  DR bits
 ``IDCODE``        0x1   1 0 0 0           32
 ``SCAN_MODE``     0x2   0 1 0 0           1
 ``MBIST_RUN``     0x3   1 1 0 0           2
-``MBIST_STATUS``  0x4   0 0 1 0           22
+``MBIST_STATUS``  0x4   0 0 1 0           26
 ``BYPASS``        0xF   1 1 1 1           1
 ================  ====  ================  =======
 
@@ -139,42 +139,25 @@ is the protocol's allowance for it.
 2.4 Chains
 ----------
 
-Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of run R08
-are given in the following table, with the clock branches in order from
-``scan_in``. The branch ``mbist_clk`` is the gated clock of the MBIST
-controller and the collars, and ``pclk_tree`` is the output of the ``pclk``
-clock mux.
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. Every flip-flop
+outside the TAP is in a chain, including the 512 flip-flops of the twelve
+SRAM observe registers (8 x 32 + 4 x 64). The chains are ordered by placement
+and grouped by clock branch, and their lengths agree within 1%. The longest
+chain sets the load length L of section 2.3.
 
-=====  ======  ===============  ==============================================================
-Chain  Flops   Lockup latches   Clock branches from ``scan_in``
-=====  ======  ===============  ==============================================================
-0      492     0                ``clk``
-1      492     1                ``mbist_clk`` (flops 1 to 82), latch, ``clk`` (83 to 492)
-2      492     0                ``clk``
-3      492     0                ``clk``
-4      493     0                ``clk``
-5      493     0                ``clk``
-6      493     0                ``clk``
-7      493     0                ``clk``
-8      493     0                ``clk``
-9      493     1                ``pclk_tree`` (flops 1 to 86), latch, ``clk`` (87 to 493)
-10     493     0                ``clk``
-11     493     0                ``clk``
-=====  ======  ===============  ==============================================================
-
-Run R08 holds 5,912 scanned flip-flops, 448 of them in the SRAM observe
-registers (6 x 32 + 4 x 64), and 2 lockup latches. A load therefore takes
-493 shift cycles. Each latch is a ``DLLx1``, clocked by the branch before it
-and transparent while that clock is low, and is placed beside the first
-``clk`` flip-flop after it, which it feeds (``u_engine.u_elect.queue[0][25]``
-in chain 1 and ``u_apb.core_held`` in chain 9).
+A lockup latch stands wherever a chain passes from one clock branch to
+another. The branch ``mbist_clk`` is the gated clock of the MBIST controller
+and the collars, and ``pclk_tree`` is the output of the ``pclk`` clock mux.
+Each latch is a ``DLLx1``, clocked by the branch before it and transparent
+while that clock is low, and is placed beside the first ``clk`` flip-flop
+after it, which it feeds.
 
 The chains are stitched from the ``QN`` output of each flip-flop, so the data
 is inverted at every flip-flop. A bit leaves a chain of odd length inverted
-and a chain of even length as it entered. In run R08, chains 0 to 3 return
-their input as it entered and chains 4 to 11 return it inverted. A flush
-pattern (0011 repeated) shifted through every chain checks this before the
-other patterns.
+and a chain of even length as it entered. A flush pattern (0011 repeated)
+shifted through every chain checks this before the other patterns. The chains
+of a build, with their cells in shift order, their lockup latches and their
+inversion, are written to its STIL file (section 2.8).
 
 2.5 Unknown values in capture
 -----------------------------
@@ -236,25 +219,18 @@ of section 2.2, the sequence of section 2.3 and the constants of section 2.5.
 2.7 Simulation and timing
 -------------------------
 
-The scan shift simulation (``make scan-sim``) set ``SCAN_MODE`` by the steps of
-section 2.1 and shifted a pseudo-random stream through all twelve chains of
-the routed netlist of run R08, in 693 shift cycles. Every chain measured its
-planned length, and the chains held 5,912 flip-flops, as many as the netlist's
-scan flip-flops. It ran without delays, so it shows connectivity, order and
-polarity, and the shift timing rests on sign-off's shift mode. The scan
-capture simulation (``make scan-capture``) loads the chains, applies one
-capture edge and unloads them, and checks every flip-flop and the inputs of
-every wrapper. On run R08 it checked all 5,912 flip-flops, every one clocked
-in capture, with no unknown value and no mismatch, and the ten wrappers
-unloaded the values at their macro inputs. The two-edge sequence of section
-2.3 has not been simulated.
-
-In run R08, sign-off passed the shift and capture modes at the slow, typical
-and fast corners. The worst setup slack in capture was +11.4 ps at the slow
-corner, from ``u_engine.u_insert.probe_handle[0]`` to an observe register of
-order-store bank 0, and in shift +997.0 ps. The worst hold slack in both
-modes was +9.1 ps at the fast corner, from ``scan_in[1]`` to the first
-flip-flop of chain 1.
+The scan shift simulation (``make scan-sim``) sets ``SCAN_MODE`` by the steps
+of section 2.1 and shifts a pseudo-random stream through all twelve chains of
+the routed netlist. It fails unless every chain measures its planned length
+and the chains hold every scan flip-flop of the netlist. It runs without
+delays, so it shows connectivity, order and polarity, and the shift timing
+rests on sign-off's shift mode. The scan capture simulation
+(``make scan-capture``) loads the chains, applies one capture edge and
+unloads them. It checks every flip-flop for an unknown value or a mismatch,
+and it checks that each of the twelve wrappers unloads the values at its
+macro inputs from its observe register. No simulation covers the two-edge
+sequence of section 2.3. Sign-off times the shift and capture modes at the
+slow, typical and fast corners.
 
 2.8 Machine-readable protocol
 -----------------------------
@@ -281,13 +257,9 @@ from ``scan_out`` back to ``scan_in``. It fails before any simulation if a
 chain's length, cell order or inversion differs from the file. It then
 replays the test setup through the TAP, the loads and unloads of every
 pattern through every chain and the capture, in Verilator, and compares every
-strobed bit. ``make scan-replay-bad`` is seen to fail on a pattern file with
-two cells of one chain swapped, on a netlist in which one chain skips a flop,
-and on one expected bit flipped.
-
-No pattern generator is installed, so no ATPG pattern set and no fault
-coverage figure are handed over. The patterns above are protocol patterns
-only.
+strobed bit. ``make scan-replay-bad`` must fail on a pattern file with two
+cells of one chain swapped, on a netlist in which one chain skips a flop, and
+on one expected bit flipped. The three patterns are protocol patterns only.
 
 3. MBIST
 ========
@@ -295,7 +267,7 @@ only.
 3.1 Algorithm
 -------------
 
-MBIST runs March C- on all ten macros in parallel, at speed on ``clk``. Each
+MBIST runs March C- on all twelve macros in parallel, at speed on ``clk``. Each
 element visits every word in the order given and performs its operations on
 the word before it moves on. A 0 stands for the background word and a 1 for
 its inverse. The elements are given in the following table.
@@ -384,7 +356,7 @@ a run restarts it, so the request is not written while a run lasts.
 Each Capture-DR of ``MBIST_STATUS`` loads the status anew. The status is
 polled with data scans until bit 1 (done) reads 1. A poll can shift only bits
 0 and 1 and leave through Exit1-DR, because the register is capture only. When
-done reads 1, one full 22-bit scan reads the result. The bits are given in the
+done reads 1, one full 26-bit scan reads the result. The bits are given in the
 following table, as ``rtl/ste_tap.sv`` captures them.
 
 =======  ============  ==============================================================
@@ -392,35 +364,38 @@ Bits     Field         Content
 =======  ============  ==============================================================
 0        busy          1 while the run lasts, through a synchronizer
 1        done          1 from the end of the run until the next start or ``rst_n``
-11:2     pass[9:0]     pass bit of macros 0 to 9, valid when done is 1, else 0
-21:12    fail[9:0]     fail bit of macros 0 to 9, valid when done is 1, else 0
+13:2     pass[11:0]    pass bit of macros 0 to 11, valid when done is 1, else 0
+25:14    fail[11:0]    fail bit of macros 0 to 11, valid when done is 1, else 0
 =======  ============  ==============================================================
 
 Done is loaded in the TAP together with the pass and fail bits, so a capture
 never shows done before the bits that it qualifies. At done, pass and fail are
-complements for every macro. A run in which every macro passed reads 0x000FFE.
-A ``trst_n`` pulse after done leaves the status readable, and ``rst_n``
-clears it. The macros and their bits are given in the following table, with
-the origin of each macro in the block.
+complements for every macro. A run in which every macro passed reads
+0x0003FFE. A ``trst_n`` pulse after done leaves the status readable, and
+``rst_n`` clears it. The macros and their bits are given in the following
+table. Their places in the block are given in the Goosefish-STE
+specification, section 8.2.
 
-=====  ============================================  ===================  ====  ====  ===============
-Macro  Instance                                      Master               Pass  Fail  Origin (um)
-=====  ============================================  ===================  ====  ====  ===============
-0      ``u_engine.u_buy_table[0].u_sram.u_macro``    ``fakeram7_256x32``  2     12    24.138, 167.520
-1      ``u_engine.u_buy_table[1].u_sram.u_macro``    ``fakeram7_256x32``  3     13    47.618, 167.520
-2      ``u_engine.u_buy_table[2].u_sram.u_macro``    ``fakeram7_256x32``  4     14    55.978, 167.520
-3      ``u_engine.u_sell_table[0].u_sram.u_macro``   ``fakeram7_256x32``  5     15    24.138, 1.080
-4      ``u_engine.u_sell_table[1].u_sram.u_macro``   ``fakeram7_256x32``  6     16    47.618, 1.080
-5      ``u_engine.u_sell_table[2].u_sram.u_macro``   ``fakeram7_256x32``  7     17    55.978, 1.080
-6      ``u_engine.u_order_store[0].u_sram.u_macro``  ``fakeram_256x64``   8     18    87.500, 19.872
-7      ``u_engine.u_order_store[1].u_sram.u_macro``  ``fakeram_256x64``   9     19    87.500, 62.832
-8      ``u_engine.u_order_store[2].u_sram.u_macro``  ``fakeram_256x64``   10    20    87.500, 105.792
-9      ``u_engine.u_order_store[3].u_sram.u_macro``  ``fakeram_256x64``   11    21    87.500, 148.752
-=====  ============================================  ===================  ====  ====  ===============
+=====  ============================================  ===================  ====  ====
+Macro  Instance                                      Master               Pass  Fail
+=====  ============================================  ===================  ====  ====
+0      ``u_engine.u_buy_table[0].u_sram.u_macro``    ``fakeram7_256x32``  2     14
+1      ``u_engine.u_buy_table[1].u_sram.u_macro``    ``fakeram7_256x32``  3     15
+2      ``u_engine.u_buy_table[2].u_sram.u_macro``    ``fakeram7_256x32``  4     16
+3      ``u_engine.u_buy_table[3].u_sram.u_macro``    ``fakeram7_256x32``  5     17
+4      ``u_engine.u_sell_table[0].u_sram.u_macro``   ``fakeram7_256x32``  6     18
+5      ``u_engine.u_sell_table[1].u_sram.u_macro``   ``fakeram7_256x32``  7     19
+6      ``u_engine.u_sell_table[2].u_sram.u_macro``   ``fakeram7_256x32``  8     20
+7      ``u_engine.u_sell_table[3].u_sram.u_macro``   ``fakeram7_256x32``  9     21
+8      ``u_engine.u_order_store[0].u_sram.u_macro``  ``fakeram_256x64``   10    22
+9      ``u_engine.u_order_store[1].u_sram.u_macro``  ``fakeram_256x64``   11    23
+10     ``u_engine.u_order_store[2].u_sram.u_macro``  ``fakeram_256x64``   12    24
+11     ``u_engine.u_order_store[3].u_sram.u_macro``  ``fakeram_256x64``   13    25
+=====  ============================================  ===================  ====  ====
 
-As an example, the fault run of the testbench in run R08, with a data bit
-stuck at 1 in three macros and the solid background only, read 0x1889DE. That
-is busy 0, done 1, pass 0x277 and fail 0x188, so macros 3, 7 and 8 failed.
+As an example, a run with a data bit stuck in ``u_buy_table[3]`` and
+``u_sell_table[3]``, the fault case of the testbench, must read 0x0223DDE.
+That is busy 0, done 1, pass 0xF77 and fail 0x088, so macros 3 and 7 failed.
 
 3.4 Run time
 ------------
@@ -429,18 +404,14 @@ The march takes 2 x 2,560 = 5,120 ``clk`` cycles. The request synchronizer
 and the start add three cycles, and six drain cycles let the last read reach
 its fail flag, so the core sets done about 5,130 cycles (6.2 us) after
 Update-DR. Done then reaches the TAP through a two-stage synchronizer and the
-hold register, in three ``tck`` cycles. The testbench in the sign-off of run
-R08 measured the figures given in the following table, from Update-DR to the
-Capture-DR of the first status that showed done, so they include the poll
-interval.
+hold register, in three ``tck`` cycles. Every macro is 256 words deep and all
+twelve run together, so the run time does not depend on the macro count. A
+run with the solid background only takes half the march.
 
-=================================  ==============  ==============
-Run                                ``clk`` cycles  Bound
-=================================  ==============  ==============
-Both backgrounds (``test=mbist``)  5,311           20,000
-Worst over the testbench runs      5,511           20,000
-Solid background only              2,921
-=================================  ==============  ==============
+The testbench counts the ``clk`` cycles from Update-DR to the Capture-DR of
+the first status that shows done, so its count includes the poll interval. It
+prints the count as ``FIGURE mbist_cycles`` and fails a run beyond 20,000
+cycles.
 
 3.5 Meaning of a fail
 ---------------------
@@ -454,7 +425,7 @@ records no address or bit, so the result locates the fault to one macro and
 no further. The macros have no spare rows or columns, so a fail of any macro
 is a fail of that copy of the block.
 
-A fail of all ten macros points first to ``SCAN_MODE`` left set or to the
+A fail of all twelve macros points first to ``SCAN_MODE`` left set or to the
 clock. A fail that appears at 830 MHz but not with ``clk`` slowed separates a
 timing fault from a defect, because every step of the run is synchronous to
 ``clk``. The SRAM timing at the slow corner is an estimate, because the
@@ -469,27 +440,63 @@ The sequence of this section is handed over as an SVF program, written to
 ``build/mbist/ste_mbist.svf`` by ``make mbist-svf`` from the instruction codes
 and register lengths of section 1. It resets the TAP, checks ``IDCODE``,
 writes ``MBIST_RUN`` with both backgrounds, waits 589 ``tck`` cycles in
-Run-Test/Idle and reads ``MBIST_STATUS`` with 0x000FFE expected under a full
-mask (busy 0, done 1, every pass bit set, no fail bit). The wait is the
-20,000-cycle limit at 830.08 MHz (602 ``tck`` cycles) less the 13 cycles of the
-status scans, so the status is captured 19,983 ``clk`` cycles after the
-start.
+Run-Test/Idle and reads ``MBIST_STATUS`` under a full mask, expecting busy 0,
+done 1, every pass bit set and no fail bit::
+
+    SDR 26 TDI (0000000) TDO (0003FFE) MASK (3FFFFFF);
+
+The wait is the 20,000-cycle limit at 830.08 MHz (602 ``tck`` cycles) less
+the 13 cycles from the instruction scan of ``MBIST_STATUS`` to its
+Capture-DR, so the status is captured 19,983 ``clk`` cycles after the start.
+The wait does not depend on the status length, because the status is
+captured before it is shifted.
 
 ``make mbist-replay`` plays the program on the final routed netlist with the
-SRAM models, in Verilator without delays, through an own player of the SVF
-statements that the program uses (any other statement stops it). It compares
-every scan and prints each macro's pass and fail bit, with the bit order
-traced in the netlist from the status register through the MBIST controller
-to each collar's fail flag. The cycle count from the start to done is
-printed beside it. ``make mbist-replay-faults`` plants a stuck data bit in
-the models of two macros, and passes only if exactly those two read fail.
-``make mbist-svf-bad`` writes ``MBIST_RUN`` with a wrong code (0x5, which
-selects ``BYPASS``) and passes only if the replay fails.
+SRAM models, in Verilator without delays, through the project's own player of
+the SVF statements that the program uses (any other statement stops it). It
+compares every scan and prints each macro's pass and fail bit, with the bit
+order traced in the netlist from the status register through the MBIST
+controller to each collar's fail flag, so the macro count and the status
+length come from the netlist. The cycle count from the start to done is
+printed beside it. ``make mbist-replay-faults`` holds data bit 5 at 1 in the
+models of two macros (``MBIST_FAULTS`` in flow/mbist.mk). ``make
+mbist-svf-bad`` writes ``MBIST_RUN`` with a wrong code (0x5, which selects
+``BYPASS``), so no run starts.
 
-A replay with delays from the final layout was tried and not run to the end.
-``write_sdf`` at the slow corner gives a 52 MB file in 2.5 minutes, but the
-kit's Verilog models cover the RVT cells only (the netlist is almost all LVT),
-Icarus Verilog ignores their timing checks and takes only the typical value,
-and reading the file's interconnect section had not finished after nine
-minutes, so annotation alone would take well over an hour. Verilator reads no
-SDF. The timing of the MBIST run is sign-off's ``mbist`` mode.
+The replay has no delays, and the timing of the MBIST run is sign-off's
+``mbist`` mode. In release 1.x a replay with delays from the final layout was
+tried and not run to the end. ``write_sdf`` at the slow corner gave a 52 MB
+file in 2.5 minutes, but the kit's Verilog models cover the RVT cells only
+(the netlist is almost all LVT), Icarus Verilog ignores their timing checks
+and takes only the typical value, and reading the file's interconnect section
+had not finished after nine minutes. Verilator reads no SDF.
+
+4. Exit criteria
+================
+
+The protocols are accepted on the final routed netlist of a release by the
+checks given in the following table. Each runs in ``make signoff``. The two
+MBIST bad cases are rows of the table, and each scan check also runs on its
+own bad case (a ``-bad`` target), on which it must fail.
+
+=======================================  ==============================  ==============================================
+Criterion                                Check                           Pass condition
+=======================================  ==============================  ==============================================
+Every macro passes MBIST within          ``make mbist-replay``           every scan of the SVF program matches, with
+20,000 core cycles, driven by the TAP                                    12 pass bits set and no fail bit, captured
+                                                                         19,983 ``clk`` cycles after the start
+A fault planted in two macros fails      ``make mbist-replay-faults``    the replay fails, and the macros whose fail
+exactly those two                                                        bit is set are exactly the planted ones
+A wrong instruction code fails           ``make mbist-svf-bad``          the replay with ``MBIST_RUN`` written as 0x5
+                                                                         fails with a mismatch
+Twelve chains within 1% of each other    ``make scan-sim`` and           every chain shifts its planned length, and
+                                         ``make final-check``            the chains hold every scan flip-flop
+One capture through every chain          ``make scan-capture``           no unknown value and no mismatch, and all
+                                                                         twelve wrappers unload their macro inputs
+STIL file matches the netlist            ``make scan-replay``            every strobed bit of the three patterns
+                                                                         matches
+=======================================  ==============================  ==============================================
+
+The testbench runs the same MBIST protocol at the ports (``test=mbist`` and
+``test=mbist_fault``), on the RTL and in sign-off's gate-level simulation.
+None of these checks has been run on release 2.0 yet.
