@@ -13,8 +13,8 @@ The plan was reviewed against the requirements by readers who had no part in
 it, each working concrete cases through it. Each finding has its failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs, and a directed case inside a run by
-its task name in tb/ste_tb.sv. Every bench run named below passes on the RTL
-of the commit that the README names.
+its task name in tb/ste_tb.sv. Every bench run named in sections 1 to 4
+passed on the RTL of release 1.1 (commit ed8b7e1), at 768 ticks.
 
 The findings of the first review are listed in the following table.
 
@@ -216,3 +216,54 @@ following table.
      - The slow-corner Liberty model was up to 10.0 ps optimistic at the acknowledgment and election outputs against flat timing of the block (runs R09 and R10), and a read-back over every port and corner found up to 17.1 ps at output hold. The model was written with no driver on the clock port, so the first clock-tree buffer saw a sharp edge and came out 11.9 ps fast (29.7 against 41.6 ps at the slow corner), the insertion to the output registers about 10 ps short. Each clock-to-output arc also held only the late arrival, which hold at the chip then read as the early one.
      - The model session keeps the BUFx2 driver on ``clk``, ``pclk`` and ``tck`` and takes its lumped delay back out of every clock arc. Each output gets a late and an early clock-to-output arc at its sign-off load, and data inputs get the driver's slew on late paths. ``make check-liberty-model`` now times every port at SS, TT and FF and fails on more than 1 ps of optimism.
      - ``make check-liberty-model`` in run R12 (worst optimism +0.05 ps) and ``make check-liberty-model-bad``, which fails the check with the ``clk`` to ``gw_ack_valid`` arc made 5 ps faster. With the chip's derates applied, input arcs take no derate, which is listed as open in the README.
+
+5. Review of the derivative plan
+================================
+
+The plan of release 2.0, which builds the same RTL at 1,024 ticks with twelve
+macros as level ``ste1024`` (Goosefish-STE specification, section 11), was
+reviewed by a reader who had no part in it, hunting faults at limits, mode
+changes and budgets that appear in the move from 768 ticks and ten macros.
+Each case was checked against the files that it names. The findings are
+listed in the following table. Their covers are those of release 2.0, and
+none of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - D1
+     - medium
+     - The testbench holds a window of 768 ticks and ten macros, and its fault run passes ``+faulty=188``, the fail bits of a layout with three banks a side. At 1,024 ticks it shifts 22 of the 26 bits of ``MBIST_STATUS`` and reads the two new pass bits as fail bits, so ``test=mbist`` fails, as does the first check of the window in the ``ID`` register.
+     - The testbench's window and macro count follow the RTL default, the testbench stops at once when the window read from the ``ID`` register differs from its own, and the planted-fault mask is worked out from the macro names.
+     - ``test=mbist`` and ``test=mbist_fault`` at 1,024 ticks, the latter with a data bit stuck in ``u_buy_table[3]`` and ``u_sell_table[3]``, the fourth level-table bank of each side (status 0x0223DDE, Goosefish-STE test protocol, section 3.3)
+   * - D2
+     - high
+     - The SVF writer and its replay hold ten macros and 22 status bits, and the scan capture check expects ten wrappers. On a good routed netlist with twelve macros the SVF program reports a mismatch on the two new pass bits, the replay finds four macros without a fail bit, and the capture check fails, so the TAP-driven MBIST exit criterion of the requirements fails.
+     - The macro count and the status length come from the netlist trace and are passed to the SVF writer and to the capture check. The test protocol is written for twelve macros and 26 status bits.
+     - ``make mbist-replay`` on the routed ``ste1024`` netlist with all 12 macros passing, ``make mbist-replay-faults`` with exactly its two planted macros failing, and ``make scan-capture`` on 12 wrappers
+   * - D3
+     - high
+     - Setting 1,024 ticks only in the flow runs the testbench, coverage, mutants and equivalence on 768-tick RTL against a 1,024-tick netlist, so ``equiv`` fails. Changing the RTL default while signoff/ste.toml still builds level ``ste`` holds the new layout to the outline goal of release 1.x, and the floorplan generator stops at that outline.
+     - The RTL default is 1,024 on the 2.0 line, and the tree's sign-off configuration is signoff/ste1024.toml. The locked signoff/ste.limits.toml stays for the lock check, and releases 1.0 and 1.1 are built from their own commits.
+     - ``signoff run signoff/ste1024.toml --only lock,design,bench,coverage,mutants`` in CI (``make bench``), and ``equiv`` in the release run
+   * - D4
+     - high
+     - At 1,024 ticks the worst placed path (run R01, +49.6 ps) runs from the walk's remaining count through about twenty logic levels into the write enable of a sell level table. Release 1.x lost about 80 ps of setup slack from placement (R03, +128.1 ps) to routed sign-off (R08, +48.5 ps in ``func``), and the same loss leaves the derivative about 30 ps negative.
+     - The per-bank chip and write enables of the level tables are registered a cycle ahead of the access, or the path is cut at its cause. Routing starts only with at least +100 ps of setup slack at placement, at SS in ``func`` (Goosefish-STE specification, section 9.3).
+     - The placed and routed worst-path reports of ``ste1024`` in the run records, with at least +100 ps at placement before routing starts
+   * - D5
+     - medium
+     - With four level tables a side, the floorplan generator stops below a die width of 106.6 um and in narrow bands near 111 um. From 106.6 to 110.6 um it pushes the level-table rows against the west edge, which moves the wide-bus pins about 45 um toward the ends of the edge. For die heights from 230.3 to 232.4 um a VDD bump row falls where no M8 strap lies, and the bump list check fails.
+     - The generator keeps a fixed west channel of at least 14 um before the level-table rows and places the south pins by the die alone, and it refuses an outline that leaves less. The generator and the bump check are run on a candidate outline before it is frozen. The frozen outline of 113.94 x 227.88 um leaves 15.66 and 15.72 um beside the rows and no VDD bump row above 180.3 um (Goosefish-STE specification, section 9.1).
+     - The floorplan check (``make final-check``) and the bump check (``make bumps-check`` and ``make bumps-check-bad``) on the frozen ``ste1024`` outline, and the placed picture
+   * - D6
+     - low
+     - The plan gives the level sentinels as -1 and ``WINDOW_TICKS`` in 11 bits. Read as two's complement this does not hold at 1,024 ticks, where 1,024 reads as -1,024.
+     - The specification states the offset code of the level index that the RTL uses.
+     - The statement of the offset code in the Goosefish-STE specification, section 5.2
