@@ -16,9 +16,16 @@ orders to the matcher. Configuration and status are on APB, and production
 test is reached through an IEEE 1149.1 TAP and twelve scan chains.
 
 Everything in this document is seen at the ports. A verification engineer
-should be able to build a scoreboard from it without reading the RTL. The
-parameter ``WINDOW_TICKS`` (W below) is 768 in the delivered design, which
-has ten macros. The order store has 1,024 entries at every window size.
+should be able to build a scoreboard from it without reading the RTL. It
+specifies release 2.0, in which the parameter ``WINDOW_TICKS`` (W below) is
+1,024 and the block has twelve SRAM macros. Each ladder covers levels 0 to
+1,023, which are the prices from ``WINDOW_BASE`` to ``WINDOW_BASE`` + 1,023.
+The order store has 1,024 entries at every window size.
+
+Releases 1.0 and 1.1 were built at 768 ticks with ten macros. As seen at the
+ports they differ from release 2.0 in the window, in the ``ID`` register,
+which reads 0x53540300, and in a 22-bit ``MBIST_STATUS``. Release 1.0 also
+differs in the halt clear (section 5.5).
 
 2. Clocks and resets
 ====================
@@ -528,7 +535,7 @@ runs, accesses stall. The register map is given in the following table.
 =======  =====================  ====  ==========  ============================================
 Offset   Name                   Type  Reset       Content
 =======  =====================  ====  ==========  ============================================
-0x000    ``ID``                 RO    see right   [31:16] 16'h5354, [15:0] WINDOW_TICKS
+0x000    ``ID``                 RO    0x53540400  [31:16] 16'h5354, [15:0] window in ticks
 0x004    ``WINDOW_BASE``        RW    0           [31:0] price of level 0
 0x008    ``BAND_TICKS``         RW    0           [15:0] band in ticks, 0 disables
 0x00C    ``ELECT_LIMIT``        RW    0           [15:0] elections per cascade, 0 disables
@@ -636,7 +643,7 @@ Code   Instruction       Bits   Data register
                                 field 0, bit 0 set), capture only
 0x2    ``SCAN_MODE``     1      test mode; 1 feeds the ``pclk`` tree from ``clk``
 0x3    ``MBIST_RUN``     2      [0] run request, [1] solid background only
-0x4    ``MBIST_STATUS``  22     [0] busy, [1] done, [11:2] pass, [21:12] fail, capture
+0x4    ``MBIST_STATUS``  26     [0] busy, [1] done, [13:2] pass, [25:14] fail, capture
                                 only
 0xF    ``BYPASS``        1      captures 0
 =====  ================  =====  ======================================================
@@ -652,19 +659,24 @@ MBIST starts on the synchronized rising edge of the ``MBIST_RUN`` request. It
 holds the functional core in reset for the whole run, so every gateway,
 matcher and APB port is not ready, and the engine restarts empty (all entries
 free, both ladders empty, registers at reset values) after done. It runs
-March C- on all ten macros in parallel, first with a solid background and
+March C- on all twelve macros in parallel, first with a solid background and
 then, unless bit 1 of the request is set, with a checkerboard background. A
 full run takes about 5,200 ``clk`` cycles. The pass and fail bit of each macro
-are valid once done is set. The macro numbering is given in the following
-table.
+are valid once done is set. The macro numbering and the status bits of each
+macro are given in the following table.
 
-=======  ===============================================
-Bit      Macro
-=======  ===============================================
-0 to 2   buy level table, banks 0 to 2
-3 to 5   sell level table, banks 0 to 2
-6 to 9   order store, banks 0 to 3
-=======  ===============================================
+=========  ===============================  =========  =========
+Macro      Memory                           Pass bit   Fail bit
+=========  ===============================  =========  =========
+0 to 3     buy level table, banks 0 to 3    2 to 5     14 to 17
+4 to 7     sell level table, banks 0 to 3   6 to 9     18 to 21
+8 to 11    order store, banks 0 to 3        10 to 13   22 to 25
+=========  ===============================  =========  =========
+
+Bank b of a level table holds levels 256b to 256b + 255, so level[9:8]
+selects the bank. Bank b of the order store holds the entries whose handle
+has bits [9:8] equal to b. A run in which every macro passes reads 0x0003FFE
+once done is set.
 
 A new run needs the request to fall and rise again. The request falls with
 ``trst_n`` or by writing 0. The outcome when a request meets other activity is
