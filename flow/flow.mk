@@ -19,30 +19,62 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/ste/base
 FLOW_SDCS    = flow/ste_flow.sdc constraints/ste_func.sdc constraints/ste_shift.sdc \
                constraints/ste_capture.sdc constraints/ste_mbist.sdc
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final flow-check flow-clean
+.PHONY: flow-inputs flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-route flow-final \
+        flow-check flow-clean
 
-flow-synth:
+# ----------------------------------------------------------------------------
+# Stages built from the same inputs
+# ----------------------------------------------------------------------------
+# ORFS redoes a stage whose inputs are newer than its results, and a fresh
+# checkout makes every input new. The content of the inputs is hashed after
+# each stage, and while it matches, every result is given one time stamp, so
+# that ORFS keeps them. A changed input leaves ORFS to its dates.
+FLOW_INPUTS = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard constraints/*)) design.json \
+              flow/config.mk flow/flow.mk flow/ste_flow.sdc flow/floorplan.py flow/macro_query.tcl \
+              flow/scan_replace.tcl flow/pdn.tcl flow/check_grid.tcl flow/layer_rc.tcl \
+              flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/check_placed.tcl \
+              flow/report_placed.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/eco.tcl
+FLOW_STAMP  = $(FLOW_WORK)/inputs.sha1
+flow_hash   = $$(cat $(FLOW_INPUTS) | sha1sum | cut -c1-40)
+record_inputs = echo $(flow_hash) > $(FLOW_STAMP)
+
+flow-inputs:
+	@if [ -r $(FLOW_STAMP) ] && [ "$$(cat $(FLOW_STAMP))" = "$(flow_hash)" ]; then \
+	  now=$$(date +%s) && find $(FLOW_WORK) -type f -exec touch -d @$$now {} + \
+	    && echo "flow: results of inputs $$(cat $(FLOW_STAMP)) kept"; \
+	else \
+	  rm -f $(FLOW_STAMP); \
+	fi
+
+flow-synth: flow-inputs
 	$(ORFS) synth
+	$(record_inputs)
 
 # The outline is sized from the synthesis report, so it follows synthesis.
 flow-floorplan: flow-synth
 	taskset -c $(FLOW_CPUS) python3 flow/floorplan.py --work $(FLOW_WORK)
 	$(ORFS) floorplan
+	$(record_inputs)
 
 flow-global-place: flow-floorplan
 	$(ORFS) 3_3_place_gp
+	$(record_inputs)
 
 flow-place: flow-floorplan
 	$(ORFS) place
+	$(record_inputs)
 
 flow-cts: flow-place
 	$(ORFS) cts
+	$(record_inputs)
 
 flow-route: flow-cts
 	$(ORFS) route
+	$(record_inputs)
 
 flow-final: flow-route
 	$(ORFS) finish
+	$(record_inputs)
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -58,9 +90,19 @@ ECO_LOGS       = $(FLOW_WORK)/logs/asap7/ste/$(ECO_VARIANT)
 ECO_CONFIG     = $(FLOW_WORK)/eco_input/ste1024.toml
 ECO_SIGNOFF   ?= build/signoff/$(notdir $(FLOW_WORK))-eco-input
 
-.PHONY: flow-eco
+ECO_STAMP      = $(FLOW_WORK)/eco.sha1
 
+.PHONY: flow-eco eco-stage
+
+# The ECO stage is kept while its stamp matches the flow's inputs.
 flow-eco: flow-final
+	@if [ "$$(cat $(ECO_STAMP) 2>/dev/null)" = "$(flow_hash)" ] && [ -r $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "flow: ECO stage of inputs $$(cat $(ECO_STAMP)) kept"; \
+	else \
+	  rm -f $(ECO_STAMP) && $(MAKE) --no-print-directory eco-stage && echo $(flow_hash) > $(ECO_STAMP); \
+	fi
+
+eco-stage:
 	mkdir -p $(dir $(ECO_CONFIG)) $(ECO_LOGS)
 	sed -e '/^\[files\]/,/^\[/ s|/ste/$(ECO_VARIANT)/|/ste/base/|' signoff/ste1024.toml > $(ECO_CONFIG)
 	taskset -c $(FLOW_CPUS) signoff run $(ECO_CONFIG) -D flow=$(FLOW_WORK) -j $(FLOW_THREADS) \
