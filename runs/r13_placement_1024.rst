@@ -35,7 +35,7 @@ OCV derates and 36 ps of uncertainty::
     u_engine.u_buy_table[3].u_sram.observe[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1140.60 1105.87   34.73 (MET)
     u_engine.u_buy_table[0].u_sram.u_macro/we_in (fakeram7_256x32) 1119.00 1081.80   37.20 (MET)
 
-The worst path runs from the insert unit's state register through 24 stages
+The worst path runs from the insert unit's state register through 21 stages
 into the observe register of a buy level table's wrapper, which samples the
 table's chip enable, write enable and address. The write enable of another
 bank follows within 3 ps. Both are the level-table enables of design review
