@@ -12,7 +12,10 @@ module ste_tb;
 
   localparam int     WINDOW      = 1024;
   localparam int     ENTRIES     = 1024;
-  localparam int     MACROS      = 12;
+  localparam int     TABLE_WORDS = 256;
+  localparam int     BANKS       = WINDOW / TABLE_WORDS;
+  localparam int     STORE_BANKS = ENTRIES / TABLE_WORDS;
+  localparam int     MACROS      = 2 * BANKS + STORE_BANKS;
   localparam int     STATUS_BITS = 2 + 2 * MACROS;
   localparam int     MAX_ORDERS  = 65536;
   localparam int     PRINT_LOG   = 4096;
@@ -1721,10 +1724,9 @@ module ste_tb;
 
   // status bit order: buy level tables, sell level tables, order store
   function automatic string macro_label(input int index);
-    int banks = (MACROS - 4) / 2;
-    if (index < banks) return $sformatf("u_buy_table[%0d]", index);
-    if (index < 2 * banks) return $sformatf("u_sell_table[%0d]", index - banks);
-    return $sformatf("u_order_store[%0d]", index - 2 * banks);
+    if (index < BANKS) return $sformatf("u_buy_table[%0d]", index);
+    if (index < 2 * BANKS) return $sformatf("u_sell_table[%0d]", index - BANKS);
+    return $sformatf("u_order_store[%0d]", index - 2 * BANKS);
   endfunction
 
   task automatic mbist_check_pass(input logic [STATUS_BITS-1:0] status, input int cycles);
@@ -2137,6 +2139,19 @@ module ste_tb;
     tap_idle();
     while (!mt_print_ready) @(negedge clk);
     wait_cycles(8);
+    check_window();
+  endtask
+
+  // Every check below assumes the bench's window, so a design of another size
+  // stops the run before any of them.
+  task automatic check_window();
+    logic [31:0] id;
+    reg_read(R_ID, id);
+    if (id[15:0] != 16'(WINDOW)) begin
+      $display("ID %h: the design has a window of %0d ticks, the testbench %0d", id, id[15:0], WINDOW);
+      $display("BENCH FAIL");
+      $fatal(1, "window of the design differs from the testbench");
+    end
   endtask
 
   task automatic set_config(input longint base, input int band, input int limit, input int quiet);
@@ -2619,21 +2634,58 @@ module ste_tb;
     join
   endtask
 
-  // The run names the faulty macros twice: +macro_fault for the SRAM models and
-  // +faulty as the expected fail bits.
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0) return 1'b0;
+    for (int j = 0; j + part.len() <= text.len(); j++) begin
+      if (text.substr(j, j + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Each name of +macro_fault plants a fault in every SRAM model whose instance path
+  // contains it, so the expected fail bits are found the same way.
+  function automatic logic [MACROS-1:0] planted_faults(string list);
+    logic [MACROS-1:0] faulty;
+    string name;
+    int start;
+    bit found;
+    faulty = '0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        found = 1'b0;
+        for (int m = 0; m < MACROS; m++) begin
+          if (contains($sformatf("ste_tb.dut.u_engine.%s.u_sram.u_macro", macro_label(m)), name)) begin
+            faulty[m] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if (!found) fail($sformatf("+macro_fault name '%s' is in no macro path", name));
+        start = i + 1;
+      end
+    end
+    return faulty;
+  endfunction
+
   task automatic test_mbist_fault();
     int cycles;
     logic [STATUS_BITS-1:0] st;
     logic [MACROS-1:0] faulty;
+    string list;
     cycle_limit = 20000;
     init_bench();
     faulty = '0;
-    if (!$value$plusargs("faulty=%h", faulty) || faulty == 0) fail("MBIST fault run without +faulty");
+    if ($value$plusargs("macro_fault=%s", list)) faulty = planted_faults(list);
+    if (faulty == 0) fail("MBIST fault run without a macro in +macro_fault");
     mbist_write(2'b11);
     mbist_wait_done(cycles, st);
     if (st[MACROS+1:2] != ~faulty || st[STATUS_BITS-1:MACROS+2] != faulty)
       fail($sformatf("MBIST with faults in %b: pass %b, fail %b", faulty, st[MACROS+1:2], st[STATUS_BITS-1:MACROS+2]));
     $display("MBIST with faults in %b: %0d clk cycles, status %h", faulty, cycles, st);
+    for (int i = 0; i < MACROS; i++)
+      $display("MBIST macro %0d %s: planted %b, pass %b, fail %b", i, macro_label(i), faulty[i], st[2 + i],
+               st[MACROS + 2 + i]);
     mbist_write(2'b00);
     check_idcode();
   endtask
@@ -2715,7 +2767,7 @@ module ste_tb;
     limit = (mode == 2 || mode == 3) ? rnd_range(6, 30) : 0;
     set_config(base, band, limit, rnd_range(300, 600));
     $display("random seed %0d: base %0d band %0d limit %0d quiet %0d", seed, base, band, limit, reg_quiet);
-    print_at(base + 512);
+    print_at(base + WINDOW / 2);
     wait_cycles(20);
     ack_ready_pct = (mode == 3) ? rnd_range(35, 60) : rnd_range(60, 90);
     elect_ready_pct = (mode == 3) ? rnd_range(35, 60) : rnd_range(50, 90);
@@ -3045,7 +3097,7 @@ module ste_tb;
     logic [STATUS_BITS-1:0] st;
     empty_ladders();
     set_config(340000, 0, 0, 300);
-    print_at(340000 + 512);
+    print_at(340000 + WINDOW / 2);
     matcher_on = 1'b1;
     matcher_dmin = 6;
     matcher_dmax = 30;
@@ -3838,7 +3890,7 @@ module ste_tb;
     cycle_limit = 120000;
     init_bench();
     set_config(200000, 0, 0, 300);
-    print_at(200000 + 512);
+    print_at(200000 + WINDOW / 2);
 
     // each reset alone and together, at its minimum length, in mid-traffic
     reset_scenario(1'b1, 1'b0, 1'b0);
