@@ -285,49 +285,121 @@ class PriorityTest(unittest.TestCase):
 # Window edges and watermarks
 # ----------------------------------------------------------------------------
 
+BASE = 10_000
+TOP = BASE + WINDOW_TICKS - 1
+
+
 class WindowTest(unittest.TestCase):
     def setUp(self):
         self.engine = Engine()
-        self.assertFalse(self.engine.write(WINDOW_BASE, 10_000))
+        self.assertFalse(self.engine.write(WINDOW_BASE, BASE))
+
+    def test_default_window(self):
+        self.assertEqual(WINDOW_TICKS, 1024)
+        self.assertEqual(self.engine.window_ticks, WINDOW_TICKS)
+        self.assertEqual(register(self.engine, ID) & 0xFFFF, WINDOW_TICKS)
 
     def test_before_first_print(self):
-        self.assertEqual(insert(self.engine, BUY, 10_000).status, Status.INSERTED)
-        self.assertEqual(insert(self.engine, SELL, 11_023).status, Status.INSERTED)
+        self.assertEqual(insert(self.engine, BUY, BASE).status, Status.INSERTED)
+        self.assertEqual(insert(self.engine, SELL, TOP).status, Status.INSERTED)
         self.assertEqual(self.engine.marks, [-1, WINDOW_TICKS])
 
     def test_print_above_window(self):
-        edge = insert(self.engine, SELL, 11_023)
-        low = insert(self.engine, BUY, 10_000)
-        high = insert(self.engine, BUY, 11_023)
-        elected = elections(self.engine.print_(11_100))
+        edge = insert(self.engine, SELL, TOP)
+        low = insert(self.engine, BUY, BASE)
+        high = insert(self.engine, BUY, TOP)
+        elected = elections(self.engine.print_(TOP + 77))
         self.assertEqual([e.handle for e in elected], [low.handle, high.handle])
-        self.assertEqual(list(self.engine.ladders[SELL]), [1023])
+        self.assertEqual(list(self.engine.ladders[SELL]), [WINDOW_TICKS - 1])
         self.assertIsNotNone(self.engine.store[edge.handle])
-        self.assertEqual(insert(self.engine, BUY, 11_023).status, Status.REJECT_CROSSED)
+        self.assertEqual(insert(self.engine, BUY, TOP).status, Status.REJECT_CROSSED)
 
     def test_print_below_window(self):
-        edge = insert(self.engine, BUY, 10_000)
-        low = insert(self.engine, SELL, 10_000)
-        high = insert(self.engine, SELL, 11_023)
-        elected = elections(self.engine.print_(9_000))
+        edge = insert(self.engine, BUY, BASE)
+        low = insert(self.engine, SELL, BASE)
+        high = insert(self.engine, SELL, TOP)
+        elected = elections(self.engine.print_(BASE - 1_000))
         self.assertEqual([e.handle for e in elected], [high.handle, low.handle])
         self.assertIsNotNone(self.engine.store[edge.handle])
-        self.assertEqual(insert(self.engine, SELL, 10_000).status, Status.REJECT_CROSSED)
+        self.assertEqual(insert(self.engine, SELL, BASE).status, Status.REJECT_CROSSED)
 
     def test_edge_levels(self):
-        self.engine.print_(10_500)
-        top = insert(self.engine, BUY, 11_023)
-        bottom = insert(self.engine, SELL, 10_000)
-        self.assertEqual(self.engine.print_(11_022), [])
-        self.assertEqual([e.handle for e in elections(self.engine.print_(11_023))], [top.handle])
-        self.assertEqual(self.engine.print_(10_001), [])
-        self.assertEqual([e.handle for e in elections(self.engine.print_(10_000))], [bottom.handle])
+        self.engine.print_(BASE + WINDOW_TICKS // 2)
+        top = insert(self.engine, BUY, TOP)
+        bottom = insert(self.engine, SELL, BASE)
+        self.assertEqual(self.engine.print_(TOP - 1), [])
+        self.assertEqual([e.handle for e in elections(self.engine.print_(TOP))], [top.handle])
+        self.assertEqual(self.engine.print_(BASE + 1), [])
+        self.assertEqual([e.handle for e in elections(self.engine.print_(BASE))], [bottom.handle])
 
     def test_top_of_price_range(self):
         engine = Engine()
         insert(engine, BUY, 5)
         self.assertEqual(len(engine.print_(0xFFFF_FFFF)), 1)
         self.assertEqual(engine.marks, [WINDOW_TICKS, WINDOW_TICKS])
+
+
+class WindowEdgeTest(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine()
+        self.assertFalse(self.engine.write(WINDOW_BASE, BASE))
+
+    def test_sentinels(self):
+        self.assertEqual(self.engine.level_of(BASE - 1), -1)
+        self.assertEqual(self.engine.level_of(BASE), 0)
+        self.assertEqual(self.engine.level_of(TOP), WINDOW_TICKS - 1)
+        self.assertEqual(self.engine.level_of(TOP + 1), WINDOW_TICKS)
+
+    def test_inserts_one_beyond_each_edge(self):
+        for side in (BUY, SELL):
+            self.assertEqual(insert(self.engine, side, BASE - 1).status, Status.REJECT_WINDOW)
+            self.assertEqual(insert(self.engine, side, TOP + 1).status, Status.REJECT_WINDOW)
+            self.assertEqual(insert(self.engine, side, BASE).status, Status.INSERTED)
+            self.assertEqual(insert(self.engine, side, TOP).status, Status.INSERTED)
+
+    def test_print_one_above_window(self):
+        self.engine.print_(BASE + WINDOW_TICKS // 2)
+        first = insert(self.engine, BUY, TOP)
+        second = insert(self.engine, BUY, TOP, kind=LIMIT, offset=-3)
+        bottom = insert(self.engine, SELL, BASE)
+        elected = elections(self.engine.print_(TOP + 1))
+        self.assertEqual([e.handle for e in elected], [first.handle, second.handle])
+        self.assertEqual(self.engine.marks, [WINDOW_TICKS, WINDOW_TICKS])
+        self.assertIsNotNone(self.engine.store[bottom.handle])
+
+        # The market is above the window, so a sell stop at the top level rests.
+        self.assertEqual(insert(self.engine, BUY, TOP).status, Status.REJECT_CROSSED)
+        sell = insert(self.engine, SELL, TOP)
+        self.assertEqual(sell.status, Status.INSERTED)
+        self.assertEqual([e.handle for e in elections(self.engine.print_(TOP))], [sell.handle])
+
+    def test_print_one_below_window(self):
+        self.engine.print_(BASE + WINDOW_TICKS // 2)
+        first = insert(self.engine, SELL, BASE)
+        second = insert(self.engine, SELL, BASE, kind=LIMIT, offset=4)
+        top = insert(self.engine, BUY, TOP)
+        self.assertEqual(self.engine.print_(BASE + 1), [])
+        elected = elections(self.engine.print_(BASE - 1))
+        self.assertEqual([e.handle for e in elected], [first.handle, second.handle])
+        self.assertEqual(self.engine.marks, [-1, -1])
+        self.assertIsNotNone(self.engine.store[top.handle])
+
+        # The market is below the window, so a buy stop at level 0 rests.
+        self.assertEqual(insert(self.engine, SELL, BASE).status, Status.REJECT_CROSSED)
+        buy = insert(self.engine, BUY, BASE)
+        self.assertEqual(buy.status, Status.INSERTED)
+        self.assertEqual([e.handle for e in elections(self.engine.print_(BASE))], [buy.handle])
+
+    def test_other_window_sizes(self):
+        for window in (768, 1280):
+            with self.subTest(window=window):
+                engine = Engine(window_ticks=window)
+                self.assertFalse(engine.write(WINDOW_BASE, BASE))
+                self.assertEqual(register(engine, ID) & 0xFFFF, window)
+                self.assertEqual(insert(engine, BUY, BASE + window).status, Status.REJECT_WINDOW)
+                top = insert(engine, BUY, BASE + window - 1)
+                self.assertEqual(engine.print_(BASE + window - 2), [])
+                self.assertEqual([e.handle for e in elections(engine.print_(BASE + window))], [top.handle])
 
 
 class WatermarkTest(unittest.TestCase):
@@ -705,7 +777,7 @@ class RegisterTest(unittest.TestCase):
     def test_reset_values(self):
         engine = Engine()
         expected = {
-            ID: 0x5354_0400, WINDOW_BASE: 0, BAND_TICKS: 0, ELECT_LIMIT: 0, QUIET_CYCLES: 64,
+            ID: 0x5354 << 16 | WINDOW_TICKS, WINDOW_BASE: 0, BAND_TICKS: 0, ELECT_LIMIT: 0, QUIET_CYCLES: 64,
             STATUS: STATUS_BUY_EMPTY | STATUS_SELL_EMPTY, HALT_CLEAR: 0, FREE_ENTRIES: 1024,
             TOMBSTONES: 0, LAST_PRINT: 0, CASCADE_ELECTIONS: 0,
         }
