@@ -11,13 +11,22 @@ MBIST_CPU     ?= 14
 MBIST_SVF      = $(MBIST_WORK)/ste_mbist.svf
 MBIST_SOURCE   = $(if $(MBIST_NETLIST),--netlist $(MBIST_NETLIST),--db $(MBIST_DB))
 MBIST_REPLAY   = taskset -c $(MBIST_CPU) python3 flow/mbist/svf_replay.py $(MBIST_SOURCE) --cpu $(MBIST_CPU)
-MBIST_FAULTS  ?= u_engine.u_buy_table[2].u_sram.u_macro u_engine.u_order_store[1].u_sram.u_macro
+MBIST_FAULTS  ?= u_engine.u_buy_table[3].u_sram.u_macro u_engine.u_sell_table[3].u_sram.u_macro
 MBIST_BAD_CODE ?= 0x5
+
+# The status length of the program follows the macros that the netlist holds,
+# and a database alone is written out as a netlist first.
+MBIST_TRACE    = $(if $(MBIST_NETLIST),$(MBIST_NETLIST),$(MBIST_WORK)/netlist.v)
 
 .PHONY: mbist-svf mbist-replay mbist-replay-faults mbist-svf-bad
 
-mbist-svf:
-	python3 flow/mbist/svf_write.py --output $(MBIST_SVF)
+$(MBIST_WORK)/netlist.v: $(MBIST_DB)
+	mkdir -p $(MBIST_WORK)
+	SCAN_DB=$(MBIST_DB) SCAN_NETLIST=$@ taskset -c $(MBIST_CPU) openroad -no_splash -threads 1 -exit \
+	  flow/scan_sim/scan_netlist.tcl > $(MBIST_WORK)/netlist.log 2>&1 || { tail -20 $(MBIST_WORK)/netlist.log; exit 1; }
+
+mbist-svf: $(MBIST_TRACE)
+	python3 flow/mbist/svf_write.py --netlist $(MBIST_TRACE) --output $(MBIST_SVF)
 
 mbist-replay: mbist-svf
 	$(MBIST_REPLAY) --svf $(MBIST_SVF) --work $(MBIST_WORK)/replay
@@ -46,9 +55,9 @@ mbist-replay-faults: mbist-svf
 # ----------------------------------------------------------------------------
 # MBIST_RUN is written as MBIST_BAD_CODE, which selects BYPASS, so no run
 # starts. The target passes only if the replay fails (exit 1).
-mbist-svf-bad:
+mbist-svf-bad: $(MBIST_TRACE)
 	mkdir -p $(MBIST_WORK)/bad
-	python3 tests/cases/svf_bad_code.py --instruction MBIST_RUN --code $(MBIST_BAD_CODE) \
+	python3 tests/cases/svf_bad_code.py --netlist $(MBIST_TRACE) --instruction MBIST_RUN --code $(MBIST_BAD_CODE) \
 	  --output $(MBIST_WORK)/bad/ste_mbist_bad.svf
 	$(MBIST_REPLAY) --svf $(MBIST_WORK)/bad/ste_mbist_bad.svf --work $(MBIST_WORK)/bad/run \
 	  > $(MBIST_WORK)/bad/svf_replay.log; \

@@ -17,11 +17,10 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 SCAN_SIM = f"{ROOT}/flow/scan_sim"
 MEMORY_MODELS = [f"{ROOT}/tb/fakeram7_256x32_model.v", f"{ROOT}/tb/fakeram_256x64_model.v"]
 
-# The player's own view of the TAP (interface specification, section 7.1)
+# The player's own view of the TAP (interface specification, section 7.1).
+# The length of MBIST_STATUS follows the macros of the netlist.
 IR_MBIST_RUN = 0x3
 IR_MBIST_STATUS = 0x4
-STATUS_BITS = 22
-MACROS = 10
 
 CLK_PERIOD_PS = 1205
 TCK_PERIOD_PS = 40000
@@ -303,9 +302,21 @@ def register(instances, pattern):
 def macro_bits(instances, drivers):
     # Status bit 2 + k is status_hold[k] (capture order of rtl/ste_tap.sv).
     # Each status_hold bit is traced back to the controller's pass or fail
-    # register, and that register to one collar's fail flag.
+    # register, and that register to one collar's fail flag. The TAP must
+    # hold a pass and a fail bit for every macro of the netlist.
+    memories = sorted(name for name, (master, _) in instances.items() if master.startswith("fakeram"))
+    if not memories:
+        raise ToolError("no fakeram macros in the netlist")
+    holds = set()
+    for name, (master, _) in instances.items():
+        match = re.fullmatch(r"u_tap\.status_hold\[(\d+)\]\$.*", name)
+        if match and SEQUENTIAL.match(master):
+            holds.add(int(match.group(1)))
+    if holds != set(range(2 * len(memories))):
+        raise ToolError(f"the TAP holds {len(holds)} status bits for {len(memories)} macros, "
+                        f"expected bits 0 to {2 * len(memories) - 1}")
     macros = {}
-    for hold in range(2 * MACROS):
+    for hold in range(2 * len(memories)):
         hold_name = register(instances, re.escape(f"u_tap.status_hold[{hold}]") + r"\$.*")
         controllers = [n for n in sequential_sources(instances, drivers, hold_name, "D")
                        if re.match(r"u_mbist\.(pass|fail)\[\d+\]", n)]
@@ -327,9 +338,14 @@ def macro_bits(instances, drivers):
     for macro, entry in macros.items():
         if "pass" not in entry or "fail" not in entry:
             raise ToolError(f"{macro} lacks a pass or fail status bit")
-    if len(macros) != MACROS:
-        raise ToolError(f"{len(macros)} macros traced, expected {MACROS}")
+    untraced = sorted(set(memories) - set(macros))
+    if untraced:
+        raise ToolError(f"{len(macros)} of {len(memories)} macros traced, none to {', '.join(untraced)}")
     return macros
+
+
+def status_bits(macros):
+    return 2 + 2 * len(macros)
 
 
 # ============================================================================
@@ -435,6 +451,7 @@ def main():
         for fault in args.fault:
             if fault not in macros:
                 raise ToolError(f"--fault {fault} is not one of the macros: {' '.join(sorted(macros))}")
+        print(f"svf_replay: {len(macros)} macros traced, MBIST_STATUS {status_bits(macros)} bits")
         done_register = register(instances, re.escape("u_mbist.done") + r"\$.*")
         done_qn = instances[done_register][1].get("QN")
         if not done_qn or done_qn.startswith("\\"):
@@ -515,9 +532,13 @@ def main():
             instruction = scan["tdi"] if scan["bits"] == 4 else None
         elif instruction == IR_MBIST_RUN and scan["bits"] == 2 and scan["tdi"] & 1:
             start = cycles[scan["update"]]
-        elif instruction == IR_MBIST_STATUS and scan["bits"] == STATUS_BITS:
+        elif instruction == IR_MBIST_STATUS and scan["bits"] == status_bits(macros):
             status = read
             capture = cycles[scan["capture"]]
+        elif instruction == IR_MBIST_STATUS:
+            failures += 1
+            print(f"svf_replay: line {scan['line']} SDR {scan['bits']}: MBIST_STATUS holds "
+                  f"{status_bits(macros)} bits in the netlist  MISMATCH")
 
     # ========================================================================
     # Status

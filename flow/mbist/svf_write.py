@@ -8,20 +8,29 @@ import math
 import os
 import sys
 
+from svf_replay import ToolError, macro_bits, read_netlist
+
 # ----------------------------------------------------------------------------
 # TAP instructions (interface specification, section 7.1)
 # ----------------------------------------------------------------------------
 IR_BITS = 4
 IR_CAPTURE = 0x1
 IDCODE_VALUE = 0x15E70001
-MACROS = 10
 
-INSTRUCTIONS = {
-    "IDCODE":       {"code": 0x1, "bits": 32},
-    "MBIST_RUN":    {"code": 0x3, "bits": 2},
-    "MBIST_STATUS": {"code": 0x4, "bits": 2 * MACROS + 2},
-    "BYPASS":       {"code": 0xF, "bits": 1},
-}
+
+def tap_instructions(macros):
+    return {
+        "IDCODE":       {"code": 0x1, "bits": 32},
+        "MBIST_RUN":    {"code": 0x3, "bits": 2},
+        "MBIST_STATUS": {"code": 0x4, "bits": 2 * macros + 2},
+        "BYPASS":       {"code": 0xF, "bits": 1},
+    }
+
+
+def traced_macros(netlist):
+    instances, drivers = read_netlist(netlist)
+    return len(macro_bits(instances, drivers))
+
 
 # ----------------------------------------------------------------------------
 # Bench clocks and run limit
@@ -51,14 +60,15 @@ def wait_cycles(clk_period_ns, tck_period_ns, limit):
     return math.floor(limit * clk_period_ns / tck_period_ns) - STATUS_OVERHEAD_TCK
 
 
-def write_svf(path, instructions=INSTRUCTIONS, clk_period_ns=CLK_PERIOD_NS, tck_period_ns=TCK_PERIOD_NS,
+def write_svf(path, instructions, clk_period_ns=CLK_PERIOD_NS, tck_period_ns=TCK_PERIOD_NS,
               limit=CYCLE_LIMIT, source=None):
     idcode = instructions["IDCODE"]
     run = instructions["MBIST_RUN"]
     status = instructions["MBIST_STATUS"]
+    macros = (status["bits"] - 2) // 2
     ir_mask = (1 << IR_BITS) - 1
     status_mask = (1 << status["bits"]) - 1
-    all_pass = ((1 << MACROS) - 1) << 2
+    all_pass = ((1 << macros) - 1) << 2
     expected_status = all_pass | 0b10
     wait = wait_cycles(clk_period_ns, tck_period_ns, limit)
     if wait <= 0:
@@ -110,7 +120,7 @@ def write_svf(path, instructions=INSTRUCTIONS, clk_period_ns=CLK_PERIOD_NS, tck_
         code_line("MBIST_STATUS"),
         f"RUNTEST {wait} TCK;",
         "",
-        "! Status: done 1, busy 0, every pass bit 1, every fail bit 0",
+        f"! Status of {macros} macros: done 1, busy 0, every pass bit 1, every fail bit 0",
         scan("SDR", status["bits"], 0, expected_status, status_mask),
         "",
         "! Clear the request for the next run",
@@ -125,20 +135,23 @@ def write_svf(path, instructions=INSTRUCTIONS, clk_period_ns=CLK_PERIOD_NS, tck_
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="gate-level netlist whose macros the status covers")
     parser.add_argument("--output", required=True)
     parser.add_argument("--clk-period-ns", type=float, default=CLK_PERIOD_NS)
     parser.add_argument("--tck-period-ns", type=float, default=TCK_PERIOD_NS)
     parser.add_argument("--limit", type=int, default=CYCLE_LIMIT)
     args = parser.parse_args()
 
-    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     try:
-        wait = write_svf(args.output, clk_period_ns=args.clk_period_ns, tck_period_ns=args.tck_period_ns,
-                         limit=args.limit)
-    except (OSError, ValueError) as error:
+        macros = traced_macros(args.netlist)
+        os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
+        wait = write_svf(args.output, tap_instructions(macros), clk_period_ns=args.clk_period_ns,
+                         tck_period_ns=args.tck_period_ns, limit=args.limit)
+    except (ToolError, OSError, ValueError) as error:
         print(f"svf_write: ERROR {error}")
         return 2
-    print(f"svf_write: {args.output} written, status read {wait + STATUS_OVERHEAD_TCK} tck cycles after the start")
+    print(f"svf_write: {args.output} written for {macros} macros, status read {wait + STATUS_OVERHEAD_TCK} "
+          f"tck cycles after the start")
     return 0
 
 

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import copy
 import os
 import sys
 
@@ -14,12 +13,16 @@ import svf_write  # noqa: E402
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--instruction", default="MBIST_RUN")
     parser.add_argument("--code", type=lambda text: int(text, 0), default=0x5)
     args = parser.parse_args()
 
-    instructions = copy.deepcopy(svf_write.INSTRUCTIONS)
+    try:
+        instructions = svf_write.tap_instructions(svf_write.traced_macros(args.netlist))
+    except (svf_write.ToolError, OSError) as error:
+        sys.exit(f"svf_bad_code: {error}")
     if args.instruction not in instructions:
         sys.exit(f"svf_bad_code: unknown instruction {args.instruction}")
     if instructions[args.instruction]["code"] == args.code:
