@@ -8,7 +8,7 @@ SCAN_WORK        ?= build/scansim
 SCAN_CPUS        ?= 11,12
 SCAN_BAD_CHAIN   ?= 5
 SCAN_BAD_MODE    ?= skip
-SCAN_BAD_WRAPPER ?= u_engine.u_sell_table[1].u_sram
+SCAN_BAD_WRAPPER ?= u_engine.u_sell_table[3].u_sram
 SCAN_BAD_BIT     ?= 5
 
 .PHONY: scan-sim scan-sim-bad scan-capture scan-capture-bad

@@ -235,9 +235,25 @@ def check(args):
         print(f"scan_capture: FAIL the plan holds {checked} flops, the netlist {scan_flops} scan flops")
         failures += 1
 
-    # SRAM wrapper observe registers
-    if len(memories) != args.wrappers:
-        print(f"scan_capture: FAIL {len(memories)} macros in the netlist, {args.wrappers} expected")
+    # SRAM wrapper observe registers, one wrapper for each macro of the netlist
+    in_netlist = sorted(name for name, _ in macros(instances))
+    probed = sorted(name for name, *_ in memories)
+    wrappers = {re.sub(r"\.u_macro$", "", name) for name in in_netlist}
+    observed = set()
+    for flop in captured:
+        match = re.match(r"(.+)\.observe\[\d+\]", flop)
+        if match:
+            observed.add(match.group(1))
+    print(f"scan_capture: {len(in_netlist)} macros in the netlist, {len(observed)} wrappers with observe flops "
+          f"in the chains")
+    if not in_netlist:
+        print("scan_capture: FAIL no macro in the netlist")
+        failures += 1
+    if probed != in_netlist:
+        print(f"scan_capture: FAIL {len(probed)} macros probed in the simulation, {len(in_netlist)} in the netlist")
+        failures += 1
+    for wrapper in sorted(observed - wrappers):
+        print(f"scan_capture: FAIL observe flops of {wrapper} beside no macro")
         failures += 1
     print(f"{'wrapper':<36}  {'width':>5}  {'at the macro inputs':>19}  {'unloaded':>16}  result")
     for name, width, ce, we, addr, wdata in memories:
@@ -271,7 +287,6 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--dumps", nargs="+", required=True)
-    parser.add_argument("--wrappers", type=int, default=10)
     parser.add_argument("--examples", type=int, default=5)
     args = parser.parse_args()
     try:
