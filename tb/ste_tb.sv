@@ -1800,6 +1800,20 @@ module ste_tb;
     return chance(50) ? rnd_range(-32768, 32767) : rnd_range(-20, 20);
   endfunction
 
+  function automatic void elected_in_order(string what, int crefs[$]);
+    foreach (crefs[i]) begin
+      if (!elect_t_of.exists(crefs[i])) fail($sformatf("%s: stop ref %0d not elected", what, crefs[i]));
+      else if (i > 0 && elect_t_of.exists(crefs[i - 1]) && elect_t_of[crefs[i]] <= elect_t_of[crefs[i - 1]])
+        fail($sformatf("%s: stop ref %0d elected ahead of ref %0d", what, crefs[i], crefs[i - 1]));
+    end
+  endfunction
+
+  function automatic void none_elected(string what, int crefs[$]);
+    foreach (crefs[i]) begin
+      if (elect_t_of.exists(crefs[i])) fail($sformatf("%s: stop ref %0d elected", what, crefs[i]));
+    end
+  endfunction
+
   task automatic wait_ack(input int cref);
     int t0;
     t0 = cyc;
@@ -3091,6 +3105,154 @@ module ste_tb;
     check_quiet_registers();
   endtask
 
+  // Inserts and prints at level 0, at the top level and one tick beyond each edge
+  task automatic case_edges();
+    longint base;
+    longint top;
+    int c[14];
+    int pair[$];
+    base = 350000;
+    top = base + WINDOW - 1;
+    empty_ladders();
+    set_config(base, 0, 0, 200);
+    print_at(base + WINDOW / 2);
+    wait_cycles(40);
+
+    // upper edge
+    c[0] = insert_stop(0, 0, 1, top, 0);
+    c[1] = insert_stop(0, 1, 2, top, -3);
+    c[2] = insert_stop(0, 0, 3, top + 1, 0);
+    c[3] = insert_stop(1, 0, 4, base, 0);
+    c[4] = insert_stop(1, 1, 5, base - 1, 2);
+    expect_ack(c[0], INSERTED);
+    expect_ack(c[1], INSERTED);
+    expect_ack(c[2], REJECT_WINDOW);
+    expect_ack(c[3], INSERTED);
+    expect_ack(c[4], REJECT_WINDOW);
+    print_at(top - 1);
+    quiesce(1'b1);
+    none_elected("edges, print one below the top level", '{c[0], c[1]});
+    print_at(top + 1);
+    quiesce(1'b1);
+    elected_in_order("edges, print one above the window", '{c[0], c[1]});
+    none_elected("edges, print one above the window", '{c[3]});
+
+    // top level of the sell side with the market above the window
+    c[5] = insert_stop(0, 0, 6, top, 0);
+    c[6] = insert_stop(1, 1, 7, top, 4);
+    c[7] = insert_stop(1, 0, 8, top, 0);
+    c[8] = insert_stop(1, 0, 9, top + 1, 0);
+    expect_ack(c[5], REJECT_CROSSED);
+    expect_ack(c[6], INSERTED);
+    expect_ack(c[7], INSERTED);
+    expect_ack(c[8], REJECT_WINDOW);
+    print_at(top);
+    quiesce(1'b1);
+    elected_in_order("edges, sell print at the top level", '{c[6], c[7]});
+
+    // lower edge
+    c[9] = insert_stop(0, 0, 10, base, 0);
+    expect_ack(c[9], REJECT_CROSSED);
+    print_at(base + 1);
+    quiesce(1'b1);
+    none_elected("edges, print one above level 0", '{c[3]});
+    print_at(base - 1);
+    quiesce(1'b1);
+    elected_in_order("edges, print one below the window", '{c[3]});
+
+    // level 0 of the buy side with the market below the window
+    c[10] = insert_stop(1, 0, 11, base, 0);
+    c[11] = insert_stop(0, 0, 12, base, 0);
+    c[12] = insert_stop(0, 1, 13, base, -6);
+    c[13] = insert_stop(0, 0, 14, base - 1, 0);
+    expect_ack(c[10], REJECT_CROSSED);
+    expect_ack(c[11], INSERTED);
+    expect_ack(c[12], INSERTED);
+    expect_ack(c[13], REJECT_WINDOW);
+    print_at(base);
+    quiesce(1'b1);
+    elected_in_order("edges, buy print at level 0", '{c[11], c[12]});
+    check_quiet_registers();
+  endtask
+
+  // Stops at both ends of every level-table bank of both sides. Each side is walked
+  // once with ELECT_LIMIT 2 and three stops a level, which puts a count halt inside
+  // every level, and once with no limit, for the level step across each bank edge.
+  task automatic case_banks();
+    longint base;
+    int levels[$];
+    int buy[$];
+    int sell[$];
+    int late[2];
+    int t0;
+    base = 360000;
+    empty_ladders();
+    for (int b = 0; b < BANKS; b++) begin
+      levels.push_back(b * TABLE_WORDS);
+      levels.push_back(b * TABLE_WORDS + TABLE_WORDS - 1);
+    end
+    set_config(base, 0, 2, 200);
+    print_at(base - 1);
+    wait_cycles(40);
+    foreach (levels[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        buy.push_back(insert_stop(0, k & 1, 100 + 3 * i + k, base + levels[i], k - 1));
+        expect_of[buy[buy.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+
+    // The sell stops are inserted while the first halt holds the buy walk in level 0.
+    print_at(base + WINDOW);
+    t0 = cyc;
+    while (!mt_halt && cyc - t0 < 200) @(negedge clk);
+    if (!mt_halt) fail("banks: no count halt in the buy walk");
+    late[0] = insert_stop(0, 0, 90, base, 0);
+    late[1] = insert_stop(0, 0, 91, base + WINDOW - 1, 0);
+    expect_of[late[0]] = REJECT_CROSSED;
+    expect_of[late[1]] = REJECT_CROSSED;
+    for (int i = levels.size() - 1; i >= 0; i--) begin
+      for (int k = 0; k < 3; k++) begin
+        sell.push_back(insert_stop(1, k & 1, 200 + 3 * i + k, base + levels[i], 1 - k));
+        expect_of[sell[sell.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+    quiesce(1'b1);
+    elected_in_order("banks, buy walk with count halts", buy);
+    none_elected("banks, buy walk with count halts", sell);
+    print_at(base - 1);
+    quiesce(1'b1);
+    elected_in_order("banks, sell walk with count halts", sell);
+
+    // no limit
+    reg_write(R_ELECT_LIMIT, 0);
+    wait_cycles(250);
+    buy.delete();
+    sell.delete();
+    foreach (levels[i]) begin
+      for (int k = 0; k < 2; k++) begin
+        buy.push_back(insert_stop(0, k, 300 + 2 * i + k, base + levels[i], 0));
+        expect_of[buy[buy.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+    print_at(base + WINDOW);
+    quiesce(1'b1);
+    elected_in_order("banks, buy walk", buy);
+    for (int i = levels.size() - 1; i >= 0; i--) begin
+      for (int k = 0; k < 2; k++) begin
+        sell.push_back(insert_stop(1, k, 400 + 2 * i + k, base + levels[i], 0));
+        expect_of[sell[sell.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+    print_at(base - 1);
+    quiesce(1'b1);
+    elected_in_order("banks, sell walk", sell);
+    check_quiet_registers();
+  endtask
+
   // MBIST started in mid-traffic
   task automatic case_r8();
     int cycles;
@@ -3219,10 +3381,12 @@ module ste_tb;
     case_r3_r4();
     case_r6();
     case_r9();
+    case_edges();
+    case_banks();
     case_r8();
 
     // Last, so that a miss here hides none of the cases above. The TAP check runs beside it.
-    $display("directed cases R1 to R9: %0d mismatches", errors);
+    $display("directed cases R1 to R9, window edges and banks: %0d mismatches", errors);
     fork
       case_wide();
       check_idcode();
@@ -4204,11 +4368,7 @@ module ste_tb;
   endtask
 
   function automatic void phase_in_order(string what, int crefs[$]);
-    foreach (crefs[i]) begin
-      if (!elect_t_of.exists(crefs[i])) fail($sformatf("sell write-back: stop ref %0d of %s not elected", crefs[i], what));
-      else if (i > 0 && elect_t_of.exists(crefs[i - 1]) && elect_t_of[crefs[i]] <= elect_t_of[crefs[i - 1]])
-        fail($sformatf("sell write-back: stop ref %0d of %s elected ahead of ref %0d", crefs[i], what, crefs[i - 1]));
-    end
+    elected_in_order($sformatf("sell write-back, %s", what), crefs);
   endfunction
 
   // A count halt in the second crossed sell level, which the walk takes from the sweep's
