@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +macro_fault=u_buy_table[3].,u_sell_table[3].,u_sell_table[0].,u_order_store[2].",
+      "+test=mbist_fault +macro_fault=u_buy_table[0].,u_buy_table[2].,u_buy_table[3].,u_sell_table[0].,u_sell_table[1].,u_sell_table[3].,u_order_store[1].,u_order_store[2].,u_order_store[3].",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
