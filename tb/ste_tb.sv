@@ -3110,7 +3110,6 @@ module ste_tb;
     longint base;
     longint top;
     int c[14];
-    int pair[$];
     base = 350000;
     top = base + WINDOW - 1;
     empty_ladders();
