@@ -56,10 +56,13 @@ set neighbour_ports {}
 set checks {setup hold}
 set sides  {setup max hold min}
 
-# write_timing_model writes underated arcs, and a check arc takes no cell
-# derate at the top. Each part is therefore timed twice, and only the
-# underated slacks are judged.
-set states {underated derated}
+# The chip times the block's instance with its own derates, which reach the
+# model's delay arcs and never its check arcs. Each part is timed with the
+# func mode's derates, as the chip uses the model, and again without them.
+# Derated slacks are held to both limits. Underated slacks are held to the
+# optimism limit alone, because the check arcs carry the block's derates and
+# read pessimistic without them.
+set states {derated underated}
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -339,7 +342,7 @@ foreach {label variable} $groups {
   set names [dict get $ports $label]
   foreach check $checks {
     foreach state $states {
-      set judged [expr {$state eq "underated"}]
+      set judged [expr {$state eq "derated"}]
       set untimed 0
       set compared 0
       set high {}
@@ -384,7 +387,7 @@ proc line {text} {
 set report [open $work/summary_$corner.txt w]
 line "model   $::env(STE_MODEL)"
 line "flat    $::env(STE_NETLIST) with [dict get $flat spef], $corner corner, func mode"
-line [format "limits  model slack at most %.1f ps above flat timing and %.1f ps below it, underated" \
+line [format "limits  model slack at most %.1f ps above flat timing, derated and underated, and %.1f ps below it, derated" \
         $optimism $pessimism]
 line "detail  $work/model_$corner.txt"
 foreach {label variable} $groups {
@@ -397,25 +400,19 @@ foreach {label variable} $groups {
     foreach state $states {
       set entry [dict get $summary $label $check $state]
       set judged [dict get $entry judged]
-      set verdict [expr {$judged ? "pass" : "shown"}]
+      set verdict pass
       if {[llength [dict get $entry broken]]} {
         set verdict "FAIL timed on one side only: [join [lrange [dict get $entry broken] 0 3] {, }]"
         incr failures
       } elseif {[dict get $entry compared] == 0} {
-        if {$judged} {
-          set verdict "FAIL no port timed"
-          incr failures
-        } else {
-          set verdict "untimed"
-        }
-      } elseif {$judged} {
-        if {[lindex [dict get $entry high] 0] > $optimism} {
-          set verdict "FAIL optimistic"
-          incr failures
-        } elseif {[lindex [dict get $entry low] 0] < -$pessimism} {
-          set verdict "FAIL pessimistic"
-          incr failures
-        }
+        set verdict "FAIL no port timed"
+        incr failures
+      } elseif {[lindex [dict get $entry high] 0] > $optimism} {
+        set verdict "FAIL optimistic"
+        incr failures
+      } elseif {$judged && [lindex [dict get $entry low] 0] < -$pessimism} {
+        set verdict "FAIL pessimistic"
+        incr failures
       }
       if {[dict get $entry untimed]} { append verdict ", [dict get $entry untimed] untimed in both" }
       if {[dict get $entry compared]} {
@@ -435,7 +432,8 @@ close $report
 set count [llength [concat {*}[dict values $ports]]]
 if {$failures} {
   puts "check_liberty_model: FAIL $corner, rows failed: $failures (optimistic by more than $optimism ps,\
-        pessimistic by more than $pessimism ps, or timed on one side only)"
+        pessimistic by more than $pessimism ps derated, or timed on one side only)"
   exit 1
 }
-puts "check_liberty_model: PASS $corner, $count ports in [dict size $ports] groups within +$optimism/-$pessimism ps"
+puts "check_liberty_model: PASS $corner, $count ports in [dict size $ports] groups within +$optimism/-$pessimism ps\
+      derated and +$optimism ps underated"

@@ -149,9 +149,11 @@ check-lef-bad:
 	  || { echo "check-lef-bad: ERROR check_lef.py gave exit $$status, not 1"; exit 1; }
 
 # Each model is read back in a wrapper and compared with flat timing of the
-# block at its own corner, port by port. A model may be optimistic by
-# rounding only. Early paths from its data inputs see an ideal edge, which
-# left hold at the inputs up to 7 ps pessimistic at the slow corner on R10.
+# block at its own corner, port by port, with the func mode's derates and
+# without them. A model may be optimistic by rounding only. Early paths from
+# its data inputs see an ideal edge, which left hold at the inputs up to 7 ps
+# pessimistic at the slow corner on R10. The pessimism limit binds the
+# derated comparison alone, since the check arcs carry the block's derates.
 LIBERTY_OPTIMISM  ?= 1
 LIBERTY_PESSIMISM ?= 12
 LIBERTY_GROUPS     = 10
@@ -173,7 +175,7 @@ define liberty_check
 endef
 
 check-liberty-model: $(foreach corner,$(CORNERS),check-liberty-model-$(corner))
-	@echo "check-liberty-model: the $(CORNERS) models agree with flat timing"
+	@echo "check-liberty-model: the $(CORNERS) models agree with flat timing, derated and underated"
 
 check-liberty-model-%:
 	@test -r $(SIGNOFF_OUT)/parasitics/$*.spef || { echo "check-liberty-model: ERROR missing $(SIGNOFF_OUT)/parasitics/$*.spef"; exit 2; }
@@ -187,7 +189,8 @@ check-liberty-model-%:
 	$(call liberty_check,$*,$(VIEWS)/ste_func_$(call lower,$*).lib,$(VIEWS)/check,check_model_$*)
 
 # A copy of the slow model with the acknowledgment output 5 ps faster than
-# the block must fail the check (exit 1, not a run that could not time).
+# the block must fail the check (exit 1, not a run that could not time), on
+# both the derated and the underated row.
 check-liberty-model-bad: check-liberty-model-SS
 	mkdir -p $(VIEWS)/cases/check
 	python3 tests/cases/liberty_fast_arc.py --lib $(VIEWS)/ste_func_ss.lib --pin gw_ack_valid \
@@ -195,9 +198,10 @@ check-liberty-model-bad: check-liberty-model-SS
 	cp $(VIEWS)/check/flat_SS.tcl $(VIEWS)/cases/check/
 	rm -f $(VIEWS)/cases/check/summary_SS.txt
 	($(call liberty_check,SS,$(VIEWS)/cases/ste_func_ss_fast.lib,$(VIEWS)/cases/check,check_model_bad)); status=$$?; \
-	if test $$status -eq 1 && grep -A6 '^gateway outputs' $(VIEWS)/cases/check/summary_SS.txt \
-	   | grep -q '^  setup  underated  gw_ack_valid .*FAIL optimistic'; then \
-	  echo "check-liberty-model-bad: the faster gw_ack_valid arc was caught"; \
+	rows=$$(grep -A6 '^gateway outputs' $(VIEWS)/cases/check/summary_SS.txt \
+	  | grep -c '^  setup  \(derated \|underated\) *gw_ack_valid .*FAIL optimistic'); \
+	if test $$status -eq 1 -a "$$rows" -eq 2; then \
+	  echo "check-liberty-model-bad: the faster gw_ack_valid arc was caught, derated and underated"; \
 	else \
-	  echo "check-liberty-model-bad: ERROR the check gave exit $$status and did not flag gw_ack_valid"; exit 1; \
+	  echo "check-liberty-model-bad: ERROR the check gave exit $$status and flagged gw_ack_valid on $$rows of 2 rows"; exit 1; \
 	fi
