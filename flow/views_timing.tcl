@@ -94,6 +94,103 @@ if {$write eq "model"} {
 }
 
 # ----------------------------------------------------------------------------
+# Check derates
+# ----------------------------------------------------------------------------
+# The chip derates the model's delay arcs as it does any cell's, but never
+# its check arcs. Each setup and hold arc is therefore raised by what the
+# func mode's derates take from the block's own slack at that input and
+# edge. The arrival at the pin is left out, because the chip derates the
+# clock of the register that launches it. The chip also derates its own
+# clock driver, so that driver's share, at its lumped delay, is taken back
+# out of the arcs of its clock.
+proc input_margins {} {
+  set margins {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $::clock_ports $name]} continue
+    set pin [sta::get_port_pin $port]
+    foreach {check side sign} {setup max 1 hold min -1} {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${side}_$edge]
+        if {$slack in {INF -INF}} continue
+        set arrival [get_property $pin arrival_${side}_$edge]
+        foreach value [list $slack $arrival] {
+          if {![string is double -strict $value] || abs($value) > 1e6} {
+            fail "unparsed $check $edge timing '$value' at $name"
+          }
+        }
+        dict set margins $name $check $edge [expr {$slack + $sign * $arrival}]
+      }
+    }
+  }
+  return $margins
+}
+
+proc lumped_arrivals {} {
+  set_delay_calculator lumped_cap
+  set arrivals {}
+  dict for {port clock} $::clock_ports {
+    set load [lindex [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"] 0]
+    if {$load eq ""} { fail "clock port $port drives no pin" }
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        dict set arrivals $port $side $edge [get_property $load arrival_${side}_$edge]
+      }
+    }
+  }
+  set_delay_calculator dmp_ceff_elmore
+  return $arrivals
+}
+
+if {$write eq "model"} {
+  set derated_margins [input_margins]
+  set derated_drivers [lumped_arrivals]
+
+  # write_timing_model times without derates, so the model's own timing is
+  # measured without them from here on.
+  unset_timing_derate
+  set underated_drivers [lumped_arrivals]
+
+  set driver_derates {}
+  dict for {port clock} $clock_ports {
+    foreach edge {rise fall} {
+      dict set driver_derates $port setup $edge [expr {[dict get $underated_drivers $port min $edge] \
+                                                       - [dict get $derated_drivers $port min $edge]}]
+      dict set driver_derates $port hold $edge [expr {[dict get $derated_drivers $port max $edge] \
+                                                      - [dict get $underated_drivers $port max $edge]}]
+      foreach check {setup hold} {
+        set derate [dict get $driver_derates $port $check $edge]
+        if {![string is double -strict $derate] || $derate < 0 || $derate > 100} {
+          fail "no $check derate of the driver at $port ($edge): $derate"
+        }
+      }
+    }
+  }
+
+  set check_derates {}
+  set largest {setup 0.0 hold 0.0}
+  dict for {name checks} [input_margins] {
+    dict for {check edges} $checks {
+      dict for {edge margin} $edges {
+        if {![dict exists $derated_margins $name $check $edge]} {
+          fail "$name ($check $edge) is timed without derates only"
+        }
+        set derate [expr {$margin - [dict get $derated_margins $name $check $edge]}]
+        if {$derate < -0.01} { fail [format "derates add %.2f ps of %s slack at %s (%s)" [expr {-$derate}] $check $name $edge] }
+        dict set check_derates $name $check $edge $derate
+        dict set largest $check [expr {max([dict get $largest $check], $derate)}]
+      }
+    }
+  }
+  puts [format "views_timing: check derates at %d inputs, up to %.2f ps setup and %.2f ps hold" \
+          [dict size $check_derates] [dict get $largest setup] [dict get $largest hold]]
+  dict for {port checks} $driver_derates {
+    puts [format "views_timing: %-4s driver derate %.2f/%.2f ps setup, %.2f/%.2f ps hold (rise/fall)" $port \
+            [dict get $checks setup rise] [dict get $checks setup fall] [dict get $checks hold rise] [dict get $checks hold fall]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock pins
 # ----------------------------------------------------------------------------
 # The chip sees a clock pin as its capacitance alone and times its own
@@ -116,11 +213,7 @@ proc driver_delays {port clock} {
   return [list [get_full_name $load] $delays]
 }
 
-# write_timing_model times without derates, so the model's own timing is
-# measured without them too.
 if {$write eq "model"} {
-  unset_timing_derate
-
   set edge_times {}
   foreach clock [all_clocks] {
     foreach edge {rise fall} {
@@ -272,9 +365,25 @@ proc conditioned {lines condition} {
 }
 
 # The clock-to-output, setup, hold and clock tree arcs of the clock pins lose
-# the driver delay (setup gains it). An inverting clock tree arc takes the
-# other edge's delay. Any other kind of arc stops the run, since its early
-# timing would not be bounded.
+# the driver delay (setup gains it), and setup and hold gain the check
+# derate of their input. An inverting clock tree arc takes the other edge's
+# delay. Any other kind of arc stops the run, since its early timing would
+# not be bounded.
+#
+# A check that the func mode cuts as a clock crossing has no slack to
+# measure (hold of the scan input whose register is on pclk, budgeted on
+# clk). Its arc takes the largest derate of its kind at any input.
+proc check_derate {pin check table clock clock_edge} {
+  set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+  if {[dict exists $::check_derates $pin $check $edge]} {
+    set derate [dict get $::check_derates $pin $check $edge]
+  } else {
+    dict lappend ::bounded_arcs $pin "$check $edge"
+    set derate [dict get $::largest $check]
+  }
+  return [expr {max(0.0, $derate - [dict get $::driver_derates $clock $check $clock_edge])}]
+}
+
 proc edited_groups {lines pin capacitance} {
   set related ""
   set type ""
@@ -317,11 +426,13 @@ proc edited_groups {lines pin capacitance} {
     }
     {^setup_(rising|falling)$} {
       set edge [string map {rising rise falling fall} [lindex $match 1]]
-      return [moved_group $lines {dict get $delays $edge}]
+      incr ::derated_arcs
+      return [moved_group $lines {expr {[dict get $delays $edge] + [check_derate $pin setup $table $clock $edge]}}]
     }
     {^hold_(rising|falling)$} {
       set edge [string map {rising rise falling fall} [lindex $match 1]]
-      return [moved_group $lines {expr {-[dict get $delays $edge]}}]
+      incr ::derated_arcs
+      return [moved_group $lines {expr {[check_derate $pin hold $table $clock $edge] - [dict get $delays $edge]}}]
     }
     {^(min|max)_clock_tree_path$} {
       if {$sense ni {positive_unate negative_unate}} { fail "clock tree arc of $pin with sense '$sense'" }
@@ -347,6 +458,8 @@ proc edit_model {file} {
   set capacitance ""
   set edited 0
   set ::early_arcs 0
+  set ::derated_arcs 0
+  set ::bounded_arcs {}
   foreach line $lines {
     if {!$group_depth} {
       if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} { set capacitance "" }
@@ -375,7 +488,11 @@ proc edit_model {file} {
   set handle [open $file w]
   puts -nonewline $handle [join $result "\n"]
   close $handle
-  puts "views_timing: $edited timing groups edited, $::early_arcs of them given an early twin"
+  puts "views_timing: $edited timing groups edited, $::early_arcs of them given an early twin,\
+        $::derated_arcs check arcs derated"
+  dict for {pin tables} $::bounded_arcs {
+    puts "views_timing: $pin takes the largest check derate on [join $tables {, }], untimed in the func mode"
+  }
 }
 
 # ----------------------------------------------------------------------------
