@@ -188,15 +188,22 @@ check-liberty-model-%:
 	  || { tail -20 $(VIEWS)/logs/check_flat_$*.log; exit 2; }
 	$(call liberty_check,$*,$(VIEWS)/ste_func_$(call lower,$*).lib,$(VIEWS)/check,check_model_$*)
 
-# A copy of the slow model with the acknowledgment output 5 ps faster than
-# the block must fail the check (exit 1, not a run that could not time), on
-# both the derated and the underated row.
+# Two copies of the slow model must fail the check (exit 1, not a run that
+# could not time). One has the acknowledgment output 5 ps faster than the
+# block and fails on both the derated and the underated row. The other has
+# the acknowledgment-ready setup arc 5 ps short of its derate and fails on
+# the derated row alone, since without derates that input still reads
+# pessimistic.
 check-liberty-model-bad: check-liberty-model-SS
-	mkdir -p $(VIEWS)/cases/check
+	mkdir -p $(VIEWS)/cases/check $(VIEWS)/cases/check_setup
 	python3 tests/cases/liberty_fast_arc.py --lib $(VIEWS)/ste_func_ss.lib --pin gw_ack_valid \
 	  --out $(VIEWS)/cases/ste_func_ss_fast.lib
+	python3 tests/cases/liberty_fast_arc.py --lib $(VIEWS)/ste_func_ss.lib --pin gw_ack_ready --arc setup \
+	  --out $(VIEWS)/cases/ste_func_ss_setup.lib
 	cp $(VIEWS)/check/flat_SS.tcl $(VIEWS)/cases/check/
-	rm -f $(VIEWS)/cases/check/summary_SS.txt
+	cp $(VIEWS)/check/flat_SS.tcl $(VIEWS)/cases/check_setup/
+	rm -f $(VIEWS)/cases/check/summary_SS.txt $(VIEWS)/cases/check_setup/summary_SS.txt
+
 	($(call liberty_check,SS,$(VIEWS)/cases/ste_func_ss_fast.lib,$(VIEWS)/cases/check,check_model_bad)); status=$$?; \
 	rows=$$(grep -A6 '^gateway outputs' $(VIEWS)/cases/check/summary_SS.txt \
 	  | grep -c '^  setup  \(derated \|underated\) *gw_ack_valid .*FAIL optimistic'); \
@@ -204,4 +211,15 @@ check-liberty-model-bad: check-liberty-model-SS
 	  echo "check-liberty-model-bad: the faster gw_ack_valid arc was caught, derated and underated"; \
 	else \
 	  echo "check-liberty-model-bad: ERROR the check gave exit $$status and flagged gw_ack_valid on $$rows of 2 rows"; exit 1; \
+	fi
+
+	($(call liberty_check,SS,$(VIEWS)/cases/ste_func_ss_setup.lib,$(VIEWS)/cases/check_setup,check_model_setup_bad)); \
+	status=$$?; \
+	block=$$(grep -A6 '^gateway inputs' $(VIEWS)/cases/check_setup/summary_SS.txt); \
+	if test $$status -eq 1 && echo "$$block" | grep -q '^  setup  derated  *gw_ack_ready .*FAIL optimistic' \
+	   && ! echo "$$block" | grep -q '^  setup  underated .*FAIL'; then \
+	  echo "check-liberty-model-bad: the shorter gw_ack_ready setup arc was caught, derated"; \
+	else \
+	  echo "check-liberty-model-bad: ERROR the check gave exit $$status and did not flag gw_ack_ready on the derated row alone"; \
+	  exit 1; \
 	fi

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# liberty_fast_arc.py : model copy with one clock-to-output arc faster
+# liberty_fast_arc.py : model copy with one output or setup arc faster
 # ============================================================================
 
 import argparse
@@ -14,7 +14,9 @@ def fail(message):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lib", required=True, help="Liberty model written by views_timing.tcl")
-parser.add_argument("--pin", required=True, help="output pin whose arc is made faster")
+parser.add_argument("--pin", required=True, help="pin whose arc is made faster")
+parser.add_argument("--arc", choices=["output", "setup"], default="output",
+                    help="clock-to-output arc of an output, or setup arc of an input")
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--faster", type=float, default=5.0, help="ps taken off the arc")
 parser.add_argument("--out", required=True)
@@ -40,6 +42,8 @@ if end is None:
 
 # rising_edge groups of the clock; with a late and an early arc, the late
 # one (when the clock is high) is the one setup reads
+kind_wanted = "rising_edge" if args.arc == "output" else "setup_rising"
+tables = ("cell_rise", "cell_fall") if args.arc == "output" else ("rise_constraint", "fall_constraint")
 groups = []
 for i in range(start, end):
     if re.match(r"\s*timing\(\)\s*\{", lines[i]):
@@ -53,12 +57,12 @@ for i in range(start, end):
         related = re.search(r'related_pin\s*:\s*"([^"]+)"', text)
         kind = re.search(r"timing_type\s*:\s*(\w+)", text)
         when = re.search(r'when\s*:\s*"([^"]+)"', text)
-        if related and related.group(1) == args.clock and kind and kind.group(1) == "rising_edge":
+        if related and related.group(1) == args.clock and kind and kind.group(1) == kind_wanted:
             groups.append((i, j, when.group(1) if when else None))
 if len(groups) > 1:
     groups = [group for group in groups if group[2] == args.clock]
 if len(groups) != 1:
-    fail(f"found {len(groups)} late {args.clock} to {args.pin} arcs, not 1")
+    fail(f"found {len(groups)} {kind_wanted} arcs of {args.pin} from {args.clock}, not 1")
 
 first, last, _ = groups[0]
 table, changed = None, 0
@@ -67,12 +71,12 @@ for i in range(first, last):
     if match and match.group(1) not in ("values", "index_1", "index_2"):
         table = match.group(1)
     match = re.match(r'(\s*values\(")([^"]*)("\);\s*)$', lines[i])
-    if match and table in ("cell_rise", "cell_fall"):
+    if match and table in tables:
         values = [float(value) - args.faster for value in match.group(2).split(",")]
         lines[i] = match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(3)
         changed += 1
 
 if changed != 2:
-    fail(f"found {changed} delay tables of the {args.clock} to {args.pin} arc, not 2")
+    fail(f"found {changed} tables of the {kind_wanted} arc of {args.pin}, not 2")
 open(args.out, "w").write("\n".join(lines))
-print(f"liberty_fast_arc: {args.clock} to {args.pin} made {args.faster} ps faster in {args.out}")
+print(f"liberty_fast_arc: {kind_wanted} arc of {args.pin} from {args.clock} made {args.faster} ps faster in {args.out}")
