@@ -350,14 +350,36 @@ The following rules apply to every model.
   so setup reads the late arc and hold the early one. Data inputs carry the
   slew of a ``BUFx2_ASAP7_75t_L`` on late paths and an ideal edge on early
   paths.
+* The chip times the block's instance with sign-off's derates, as it times
+  every other cell. They are set for the whole design and are not overridden
+  for the instance::
+
+      set_timing_derate -early 0.95 -cell_delay
+      set_timing_derate -late  1.05 -cell_delay
+      set_timing_derate -early 0.95 -net_delay
+      set_timing_derate -late  1.05 -net_delay
+
+  These reach the clock-to-output arcs, which hold underated timing. The
+  10% of instances with a typical view only never applies to the block,
+  whose models cover SS, TT and FF. Setup and hold arcs take a derate only
+  from ``-cell_check``, which is not set, so the arcs of the data inputs are
+  written with the block's own derates already in them, less the share of
+  the clock driver, which the chip derates itself. A ``-cell_check`` derate
+  or an instance derate on the block would count its derates twice or take
+  them off its outputs, so neither may be set. The input arcs carry the
+  block's 5% whatever derates the chip uses, while the outputs follow the
+  chip's.
 * ``make check-liberty-model`` times each model in a wrapper against flat
-  timing of the block, port by port, and fails where a model is more than
-  1 ps optimistic. The resets ``rst_n``, ``presetn`` and ``trst_n`` and the
+  timing of the block, port by port, once with the func mode's derates and
+  once without. It fails where a model is more than 1 ps optimistic in
+  either, or more than 12 ps pessimistic with derates. Without derates the
+  input arcs read pessimistic by their derate, which the check reports and
+  does not bound. The resets ``rst_n``, ``presetn`` and ``trst_n`` and the
   clock crossings are bounded with ``-ignore_clock_latency``, which a model
   cannot hold, and ``scan_en`` is held by case analysis, so none of these are
-  compared. With the chip's derates applied, a setup arc takes no cell
-  derate, so input setup reads up to about 36 ps more optimistic than a
-  derated flat run.
+  compared. The hold check of ``scan_in[9]``, whose register is on ``pclk``
+  while its budget counts from ``clk``, is such a crossing, and its arc takes
+  the largest hold derate of any input.
 * The SRAM macros have a typical view only, which the slow and fast models use
   as well. No port arc passes through a macro, because every port is one
   register from the pin, so the arcs at the pins do not depend on that view.
@@ -370,6 +392,25 @@ The following rules apply to every model.
   +7.6 ps at the fast corner, on an APB data input, and flat timing at the top
   level can read it a few picoseconds worse than the block alone. The
   worst functional setup slack in run R08 was +48.5 ps at the slow corner.
+
+Models written by the flow of commit 76ad696 from the patch stage's database
+of run R12, with the parasitics of that run's sign-off, compare with flat
+timing of the block as given in the following table. Each range runs from the highest to the lowest
+difference of model slack less flat slack over all compared ports, so a
+positive figure is optimistic, and 0.0 stands for less than 0.05 ps either
+way. The outputs are within 0.05 ps in every row, so every range starts at
+0.0.
+
+======  =====  ===================  ======================
+Corner  Check  With derates (ps)    Without derates (ps)
+======  =====  ===================  ======================
+SS      setup  0.0 to -3.3          0.0 to -35.7
+SS      hold   0.0 to -6.4          0.0 to -22.9
+TT      setup  0.0 to -2.9          0.0 to -25.5
+TT      hold   0.0 to -3.4          0.0 to -15.9
+FF      setup  0.0 to -3.5          0.0 to -19.7
+FF      hold   0.0 to -2.0          0.0 to -12.0
+======  =====  ===================  ======================
 
 6. Test integration of sixteen copies
 =====================================

@@ -142,11 +142,20 @@ requirement, and it is kept so. The power of the sustained cascade
   `HALT_CLEAR` only after reading a halt never meets it), and an
   ELECT_LIMIT lowered below the open cascade's count lets one more election
   through (doc/interface.rst, sections 5.5 and 6.2).
-- The Liberty models are compared with flat timing underated. With the
-  chip's derates applied, an input's setup and hold arcs take no derate, so
-  input setup reads up to 35.5 ps and input hold up to 16.7 ps more
-  optimistic than a derated flat run of the block in run R12 (outputs agree within
-  0.05 ps). doc/integration.rst, section 5.3, says so.
+- The Liberty models committed under views/ are release 1.1's, whose input
+  setup and hold arcs take no derate at the chip. With the chip's derates,
+  input setup reads up to 35.5 ps and input hold up to 16.7 ps optimistic
+  against a derated flat run of the block in run R12, and the check now
+  fails them at every corner. The views flow writes those arcs with the
+  block's own derates, and `make check-liberty-model` judges the models with
+  the func mode's derates and without them. Models written so from run R12's
+  database and parasitics are optimistic by less than 0.05 ps at every port
+  and corner, with derates and without. With derates they are at most 6.4 ps
+  pessimistic (input hold, SS), and without them up to 35.7 ps (input setup,
+  SS). The chip applies its own 5% derates to the block's instance as to any
+  cell and sets no check or instance derate on it (Goosefish-STE integration
+  notes, section 5.3). The committed models are replaced when the views are
+  rebuilt for the new layout.
 - The two spare cells lie in group 0, 34 um from the middle of the pins they
   join, because no group was placed nearer (the south level-table macros
   and their halos fill the area). Their paths have over 200 ps of slack.
