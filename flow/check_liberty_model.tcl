@@ -342,7 +342,7 @@ foreach {label variable} $groups {
   set names [dict get $ports $label]
   foreach check $checks {
     foreach state $states {
-      set judged [expr {$state eq "derated"}]
+      set pessimism_judged [expr {$state eq "derated"}]
       set untimed 0
       set compared 0
       set high {}
@@ -373,7 +373,7 @@ foreach {label variable} $groups {
         }
       }
       dict set summary $label $check $state \
-        [dict create judged $judged untimed $untimed compared $compared high $high low $low broken $broken]
+        [dict create pessimism_judged $pessimism_judged untimed $untimed compared $compared high $high low $low broken $broken]
     }
   }
 }
@@ -399,7 +399,7 @@ foreach {label variable} $groups {
   foreach check $checks {
     foreach state $states {
       set entry [dict get $summary $label $check $state]
-      set judged [dict get $entry judged]
+      set pessimism_judged [dict get $entry pessimism_judged]
       set verdict pass
       if {[llength [dict get $entry broken]]} {
         set verdict "FAIL timed on one side only: [join [lrange [dict get $entry broken] 0 3] {, }]"
@@ -410,7 +410,7 @@ foreach {label variable} $groups {
       } elseif {[lindex [dict get $entry high] 0] > $optimism} {
         set verdict "FAIL optimistic"
         incr failures
-      } elseif {$judged && [lindex [dict get $entry low] 0] < -$pessimism} {
+      } elseif {$pessimism_judged && [lindex [dict get $entry low] 0] < -$pessimism} {
         set verdict "FAIL pessimistic"
         incr failures
       }
