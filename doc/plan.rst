@@ -171,12 +171,41 @@ uses the same arbiter.
 5.2 Crossing and watermarks
 ---------------------------
 
-Each side keeps a watermark and a swept cursor as 11-bit levels, with the
-sentinels -1 and ``WINDOW_TICKS``. A print raises the buy watermark and lowers
-the sell watermark. The levels between the swept cursor and the watermark are
-the crossed levels of that side. When no crossed level of a side is pending,
-its watermark and cursor are set to the last print, so a fall after a rise
-leaves no stale high mark (review finding R6). Both are kept during a halt.
+Each side keeps a watermark and a swept cursor. A print raises the buy
+watermark and lowers the sell watermark. The levels between the swept cursor
+and the watermark are the crossed levels of that side. When no crossed level
+of a side is pending, its watermark and cursor are set to the last print, so
+a fall after a rise leaves no stale high mark (review finding R6). Both are
+kept during a halt.
+
+A print level runs from the sentinel -1, below the window, to the sentinel
+``WINDOW_TICKS``, above it. These ``WINDOW_TICKS`` + 2 values do not fit an
+11-bit two's complement number at 1,024 ticks, where 1,024 would read as
+-1,024. The print decode, the watermarks, the cursors and the insert's
+crossing check therefore hold a level as an unsigned offset code, the mark,
+which is the level plus one. For a window of W ticks the mark is
+ceil(log2(W + 2)) bits wide, which is 11 bits from 768 to 1,280 ticks. The
+code is given in the following table.
+
+=====================  ===========  ===========================
+Level                  Mark         At 1,024 ticks
+=====================  ===========  ===========================
+-1, below the window   0            0
+0 to W - 1             level + 1    1 to 1,024
+W, above the window    W + 1        1,025
+=====================  ===========  ===========================
+
+The mark keeps the order of the levels, so every comparison between marks is
+unsigned. The sentinels are never stored, so the occupancy bitmap, the
+reclaim scan and the level tables are indexed by the level itself (bits
+[9:0] at 1,024 ticks). Bit ``m`` of the bitmap is level ``m``, whose mark is
+``m + 1``. The buy search therefore covers the bits from the cursor's mark up
+to, but not including, the watermark's mark. The sell search covers the bits
+from the watermark's mark minus one (bit 0 for mark 0) up to, but not
+including, the cursor's mark minus one. The two sell bounds are held in
+registers of their own, so that no decrement lies in front of the search.
+After ``rst_n`` the buy watermark and cursor are mark 0 and the sell
+watermark and cursor are mark W + 1.
 
 An insert is checked for crossing in the cycle in which it commits, against
 the watermark as updated by a print accepted in that same cycle. The
