@@ -66,6 +66,9 @@ module ste_walk #(
   logic [LEVEL_BITS-1:0]  context_level;
   logic [9:0]             context_tail;
   logic [10:0]            remaining;
+  logic                   remaining_nonzero;
+  logic [10:0]            unconsumed;
+  logic                   unconsumed_nonzero;
   logic [9:0]             held_pointer;
   logic                   last_side;
 
@@ -88,7 +91,7 @@ module ste_walk #(
   logic                   take_next;
   logic                   take_held;
 
-  assign continuing = context_valid & (remaining != '0);
+  assign continuing = context_valid & remaining_nonzero;
   assign can_issue  = walk_grant & !halted & credit_ok;
 
   // alternate sides when both have a level ready
@@ -149,20 +152,39 @@ module ste_walk #(
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      context_valid <= 1'b0;
-      remaining     <= '0;
-      last_side     <= 1'b1;
+      context_valid     <= 1'b0;
+      remaining         <= '0;
+      remaining_nonzero <= 1'b0;
+      last_side         <= 1'b1;
     end else if (halt_entry) begin
-      context_valid <= 1'b0;
-      remaining     <= '0;
+      context_valid     <= 1'b0;
+      remaining         <= '0;
+      remaining_nonzero <= 1'b0;
     end else if (start) begin
-      context_valid <= 1'b1;
-      remaining     <= offer_count[start_side] - 11'd1;
-      last_side     <= start_side;
+      context_valid     <= 1'b1;
+      remaining         <= offer_count[start_side] - 11'd1;
+      remaining_nonzero <= (offer_count[start_side] != 11'd1);
+      last_side         <= start_side;
     end else if (issue) begin
-      remaining     <= remaining - 11'd1;
+      remaining         <= remaining - 11'd1;
+      remaining_nonzero <= (remaining != 11'd1);
     end else if (!continuing & !read_valid) begin
-      context_valid <= 1'b0;
+      context_valid     <= 1'b0;
+    end
+  end
+
+  // Remaining plus the read in flight, kept in registers of its own so that
+  // no adder or zero test sits in front of the halt write-back's enables.
+  always_ff @(posedge clk) begin
+    if (reset | halt_entry) begin
+      unconsumed         <= '0;
+      unconsumed_nonzero <= 1'b0;
+    end else if (start) begin
+      unconsumed         <= offer_count[start_side];
+      unconsumed_nonzero <= (offer_count[start_side] != '0);
+    end else begin
+      unconsumed         <= remaining;
+      unconsumed_nonzero <= remaining_nonzero;
     end
   end
 
@@ -221,11 +243,8 @@ module ste_walk #(
   // --------------------------------------------------------------------------
   // Halt: write the rest of the level back to its table
   // --------------------------------------------------------------------------
-  logic [10:0] unconsumed;
-
   assign halt_entry      = halted & !halted_q;
-  assign unconsumed      = remaining + 11'(read_valid);
-  assign writeback       = halt_entry & context_valid & (unconsumed != '0);
+  assign writeback       = halt_entry & context_valid & unconsumed_nonzero;
   assign writeback_side  = context_side;
   assign writeback_level = context_level;
   assign writeback_word  = {1'b0, read_valid ? read_pointer : held_pointer, context_tail, unconsumed};
