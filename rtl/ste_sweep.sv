@@ -376,13 +376,19 @@ module ste_sweep #(
   // --------------------------------------------------------------------------
   // Level-table port
   // --------------------------------------------------------------------------
+  logic                    use_access;
   logic [LEVEL_BITS-1:0]   port_level;
   logic                    port_ce;
   logic                    port_we;
 
-  assign port_level = claim ? found_level : access_level;
+  // A claim needs the walk granted and the block running, while every other
+  // access comes from a running sequence or the halt write-back. The address
+  // and the bank decode are therefore chosen by those two flags and not by
+  // the late claim, which only enables the chosen bank.
+  assign use_access = !walk_grant | halted;
+  assign port_level = use_access ? access_level : found_level;
   assign port_ce    = claim | access_ce;
-  assign port_we    = !claim & access_we;
+  assign port_we    = access_we;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
