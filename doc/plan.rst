@@ -209,8 +209,11 @@ watermark and cursor are mark W + 1.
 
 An insert is checked for crossing in the cycle in which it commits, against
 the watermark as updated by a print accepted in that same cycle. The
-level-table word and the occupancy bit are written in that cycle. A crossed
-insert frees its entry and is rejected (R1).
+occupancy bit is written in that cycle and the level-table word in the next,
+the acknowledge step. The sequence still holds the table port then, so no unit
+can read the level between the two writes, and the crossing check ends in a
+register rather than at the table enables. A crossed insert frees its entry
+and is rejected (R1).
 
 The block keeps the last print's full price. When the window base is written,
 both watermarks and cursors are recomputed from that price before another

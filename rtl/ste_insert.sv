@@ -105,6 +105,7 @@ module ste_insert #(
   logic [15:0]           insert_count;
   logic [3:0]            status;
   logic                  alloc_pending;
+  logic                  level_write;
   logic [9:0]            ack_handle;
   logic [15:0]           ack_tag;
 
@@ -303,6 +304,19 @@ module ste_insert #(
 
   assign alloc = alloc_pending;
 
+  // The level word of an accepted insert is written in the acknowledge step,
+  // a cycle after the commit, so that the crossing check ends in a register
+  // and not at the level-table enables. No other unit can reach the tables
+  // before the sequence ends, and the occupancy bit is still set at the
+  // commit.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level_write <= 1'b0;
+    end else begin
+      level_write <= accept;
+    end
+  end
+
   // The tag is the count of accepted inserts.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -330,26 +344,26 @@ module ste_insert #(
     set_valid     = 1'b0;
     tombstone_add = 1'b0;
     case (state)
+      // The level word is read here whether or not the level is occupied,
+      // so that the occupancy probe stays off the table enables. The word
+      // of an empty level is never used.
       ENTRY: begin
         store_ce   = free_valid & !restart;
         store_we   = 1'b1;
         store_addr = free_handle;
-        table_ce   = free_valid & !restart & probe_occupied;
+        table_ce   = free_valid & !restart;
       end
       TAIL: begin
         store_ce   = !restart;
         store_addr = level_tail;
       end
       COMMIT: begin
-        table_ce  = accept;
-        table_we  = 1'b1;
         set_valid = accept;
         if (occupied) begin
           store_ce    = accept;
           store_we    = 1'b1;
           store_addr  = level_tail;
           store_wdata = {entry, store_rdata[53:0]};
-          table_wdata = {1'b0, level_head, entry, level_count + 11'd1};
         end
       end
       CHECK: begin
@@ -362,6 +376,13 @@ module ste_insert #(
         store_addr    = order_handle;
         store_wdata   = {cancel_word[63:54], 1'b1, cancel_word[52:0]};
         tombstone_add = cancel_match;
+      end
+      ACK: begin
+        table_ce = level_write;
+        table_we = 1'b1;
+        if (occupied) begin
+          table_wdata = {1'b0, level_head, entry, level_count + 11'd1};
+        end
       end
       default: begin
       end
