@@ -348,7 +348,7 @@ module ste_engine #(
   logic                   walk_read_active;
   logic                   seq_ce;
   logic                   seq_we;
-  logic [9:0]             seq_addr;
+  logic [3:0][9:0]        seq_addr;
   logic [63:0]            seq_wdata;
   logic [63:0]            store_rdata;
   logic [3:0]             store_test_active;
@@ -514,21 +514,21 @@ module ste_engine #(
   // ==========================================================================
   // Sequences: insert and cancel, reclaim, and their arbiter
   // ==========================================================================
-  logic        order_blocked;
-  logic        order_ready;
-  logic        inserting;
-  logic        insert_store_ce;
-  logic        insert_store_we;
-  logic [9:0]  insert_store_addr;
-  logic [63:0] insert_store_wdata;
-  logic        reclaim_request;
-  logic        reclaim_grant;
-  logic        reclaim_busy;
-  logic        reclaim_store_ce;
-  logic        reclaim_store_we;
-  logic [9:0]  reclaim_store_addr;
-  logic [63:0] reclaim_store_wdata;
-  logic        foreign;
+  logic            order_blocked;
+  logic            order_ready;
+  logic            inserting;
+  logic            insert_store_ce;
+  logic            insert_store_we;
+  logic [3:0][9:0] insert_store_addr;
+  logic [63:0]     insert_store_wdata;
+  logic            reclaim_request;
+  logic            reclaim_grant;
+  logic            reclaim_busy;
+  logic            reclaim_store_ce;
+  logic            reclaim_store_we;
+  logic [9:0]      reclaim_store_addr;
+  logic [63:0]     reclaim_store_wdata;
+  logic            foreign;
 
   ste_arbiter u_arbiter (
     .sequence_active (insert_busy | reclaim_busy),
@@ -621,7 +621,7 @@ module ste_engine #(
   // order-store sequence port, one sequence at a time
   assign seq_ce    = insert_store_ce | reclaim_store_ce;
   assign seq_we    = (insert_store_ce & insert_store_we) | (reclaim_store_ce & reclaim_store_we);
-  assign seq_addr  = insert_busy ? insert_store_addr : reclaim_store_addr;
+  assign seq_addr  = insert_busy ? insert_store_addr : {4{reclaim_store_addr}};
   assign seq_wdata = insert_busy ? insert_store_wdata : reclaim_store_wdata;
 
   assign status_buy_empty  = sweep_empty[0] & !inserting;

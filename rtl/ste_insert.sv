@@ -48,7 +48,7 @@ module ste_insert #(
   // order store
   output logic                  store_ce,
   output logic                  store_we,
-  output logic [9:0]            store_addr,
+  output logic [3:0][9:0]       store_addr,
   output logic [63:0]           store_wdata,
   input  logic [63:0]           store_rdata,
   output logic                  tombstone_add,
@@ -92,6 +92,7 @@ module ste_insert #(
   logic [31:0]           stop_price;
   logic [15:0]           tag_or_offset;
   logic [9:0]            order_handle;
+  logic [3:0][9:0]       store_handle;
   logic [31:0]           client_reference;
 
   // sequence state
@@ -262,12 +263,35 @@ module ste_insert #(
       quantity         <= order_data[115:96];
       stop_price       <= order_data[95:64];
       tag_or_offset    <= order_data[63:48];
-      order_handle     <= order_data[41:32];
       client_reference <= order_data[31:0];
       level            <= head_level;
     end else if ((state == RECOMPUTE) & !rebase_busy) begin
       level            <= held_offset[LEVEL_BITS-1:0];
     end
+  end
+
+  // The cancel's handle is held in five copies, one for the free-map probe
+  // and the acknowledgment and one for each order-store bank, because one
+  // register with all these loads limited capture timing. keep stops
+  // synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start) begin
+      order_handle <= order_data[41:32];
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_store_handle
+    logic [9:0] handle;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (start) begin
+        handle <= order_data[41:32];
+      end
+    end
+
+    assign store_handle[b] = handle;
   end
 
   always_ff @(posedge clk) begin
@@ -336,7 +360,7 @@ module ste_insert #(
   always_comb begin
     store_ce      = 1'b0;
     store_we      = 1'b0;
-    store_addr    = entry;
+    store_addr    = {4{entry}};
     store_wdata   = new_word;
     table_ce      = 1'b0;
     table_we      = 1'b0;
@@ -350,30 +374,30 @@ module ste_insert #(
       ENTRY: begin
         store_ce   = free_valid & !restart;
         store_we   = 1'b1;
-        store_addr = free_handle;
+        store_addr = {4{free_handle}};
         table_ce   = free_valid & !restart;
       end
       TAIL: begin
         store_ce   = !restart;
-        store_addr = level_tail;
+        store_addr = {4{level_tail}};
       end
       COMMIT: begin
         set_valid = accept;
         if (occupied) begin
           store_ce    = accept;
           store_we    = 1'b1;
-          store_addr  = level_tail;
+          store_addr  = {4{level_tail}};
           store_wdata = {entry, store_rdata[53:0]};
         end
       end
       CHECK: begin
         store_ce   = !probe_free;
-        store_addr = order_handle;
+        store_addr = store_handle;
       end
       MARK: begin
         store_ce      = cancel_match;
         store_we      = 1'b1;
-        store_addr    = order_handle;
+        store_addr    = store_handle;
         store_wdata   = {cancel_word[63:54], 1'b1, cancel_word[52:0]};
         tombstone_add = cancel_match;
       end

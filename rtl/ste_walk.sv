@@ -25,7 +25,7 @@ module ste_walk #(
   // sequence access
   input  logic                        seq_ce,
   input  logic                        seq_we,
-  input  logic [9:0]                  seq_addr,
+  input  logic [3:0][9:0]             seq_addr,
   input  logic [63:0]                 seq_wdata,
   output logic [63:0]                 store_rdata,
 
@@ -129,10 +129,10 @@ module ste_walk #(
       bank_addr[b] = ({8{functional[b] & take_next}} & next_pointer[7:0])
                    | ({8{functional[b] & take_held}} & held_pointer[7:0])
                    | ({8{functional[b] & start}}     & start_head[7:0])
-                   | ({8{functional[b] & seq_ce}}    & seq_addr[7:0])
+                   | ({8{functional[b] & seq_ce}}    & seq_addr[b][7:0])
                    | ({8{test_active_q[b]}}          & test_addr_q[b]);
-      bank_ce[b]   = (issue & (walk_pointer[9:8] == 2'(b))) | (seq_ce & (seq_addr[9:8] == 2'(b)));
-      bank_we[b]   = seq_ce & seq_we & (seq_addr[9:8] == 2'(b));
+      bank_ce[b]   = (issue & (walk_pointer[9:8] == 2'(b))) | (seq_ce & (seq_addr[b][9:8] == 2'(b)));
+      bank_we[b]   = seq_ce & seq_we & (seq_addr[b][9:8] == 2'(b));
     end
   end
 
@@ -143,7 +143,7 @@ module ste_walk #(
     if (issue) begin
       read_bank <= walk_pointer[9:8];
     end else if (seq_ce & !seq_we) begin
-      read_bank <= seq_addr[9:8];
+      read_bank <= seq_addr[0][9:8];
     end
   end
 
