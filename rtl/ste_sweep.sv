@@ -505,14 +505,13 @@ module ste_sweep #(
   assign probe_occupied = occupancy[probe_level];
   assign probe_crossed  = SELL ? (probe_mark >= watermark) : (probe_mark <= watermark);
 
-  always_comb begin
-    scan_bits = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (scan_group == GROUP_BITS'(g)) begin
-        scan_bits = occupancy[g*32 +: 32];
-      end
-    end
-  end
+  // The group is picked by an index into the bitmap, padded with empty
+  // groups to a power of two, so that synthesis builds a mux tree and not a
+  // chain of one compare and mux for each group.
+  logic [(1 << GROUP_BITS)-1:0][31:0] scan_groups;
+
+  assign scan_groups = ((1 << GROUP_BITS) * 32)'(occupancy);
+  assign scan_bits   = scan_groups[scan_group];
 
   // --------------------------------------------------------------------------
   // State for the arbiter and cascade control
