@@ -12,7 +12,10 @@ module ste_tb;
 
   localparam int     WINDOW      = 1024;
   localparam int     ENTRIES     = 1024;
-  localparam int     MACROS      = 12;
+  localparam int     TABLE_WORDS = 256;
+  localparam int     BANKS       = WINDOW / TABLE_WORDS;
+  localparam int     STORE_BANKS = ENTRIES / TABLE_WORDS;
+  localparam int     MACROS      = 2 * BANKS + STORE_BANKS;
   localparam int     STATUS_BITS = 2 + 2 * MACROS;
   localparam int     MAX_ORDERS  = 65536;
   localparam int     PRINT_LOG   = 4096;
@@ -1721,10 +1724,9 @@ module ste_tb;
 
   // status bit order: buy level tables, sell level tables, order store
   function automatic string macro_label(input int index);
-    int banks = (MACROS - 4) / 2;
-    if (index < banks) return $sformatf("u_buy_table[%0d]", index);
-    if (index < 2 * banks) return $sformatf("u_sell_table[%0d]", index - banks);
-    return $sformatf("u_order_store[%0d]", index - 2 * banks);
+    if (index < BANKS) return $sformatf("u_buy_table[%0d]", index);
+    if (index < 2 * BANKS) return $sformatf("u_sell_table[%0d]", index - BANKS);
+    return $sformatf("u_order_store[%0d]", index - 2 * BANKS);
   endfunction
 
   task automatic mbist_check_pass(input logic [STATUS_BITS-1:0] status, input int cycles);
@@ -1796,6 +1798,20 @@ module ste_tb;
 
   function automatic int rand_offset();
     return chance(50) ? rnd_range(-32768, 32767) : rnd_range(-20, 20);
+  endfunction
+
+  function automatic void elected_in_order(string what, int crefs[$]);
+    foreach (crefs[i]) begin
+      if (!elect_t_of.exists(crefs[i])) fail($sformatf("%s: stop ref %0d not elected", what, crefs[i]));
+      else if (i > 0 && elect_t_of.exists(crefs[i - 1]) && elect_t_of[crefs[i]] <= elect_t_of[crefs[i - 1]])
+        fail($sformatf("%s: stop ref %0d elected ahead of ref %0d", what, crefs[i], crefs[i - 1]));
+    end
+  endfunction
+
+  function automatic void none_elected(string what, int crefs[$]);
+    foreach (crefs[i]) begin
+      if (elect_t_of.exists(crefs[i])) fail($sformatf("%s: stop ref %0d elected", what, crefs[i]));
+    end
   endfunction
 
   task automatic wait_ack(input int cref);
@@ -2137,6 +2153,19 @@ module ste_tb;
     tap_idle();
     while (!mt_print_ready) @(negedge clk);
     wait_cycles(8);
+    check_window();
+  endtask
+
+  // Every check below assumes the bench's window, so a design of another size
+  // stops the run before any of them.
+  task automatic check_window();
+    logic [31:0] id;
+    reg_read(R_ID, id);
+    if (id[15:0] != 16'(WINDOW)) begin
+      $display("ID %h: the design has a window of %0d ticks, the testbench %0d", id, id[15:0], WINDOW);
+      $display("BENCH FAIL");
+      $fatal(1, "window of the design differs from the testbench");
+    end
   endtask
 
   task automatic set_config(input longint base, input int band, input int limit, input int quiet);
@@ -2619,21 +2648,58 @@ module ste_tb;
     join
   endtask
 
-  // The run names the faulty macros twice: +macro_fault for the SRAM models and
-  // +faulty as the expected fail bits.
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0) return 1'b0;
+    for (int j = 0; j + part.len() <= text.len(); j++) begin
+      if (text.substr(j, j + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Each name of +macro_fault plants a fault in every SRAM model whose instance path
+  // contains it, so the expected fail bits are found the same way.
+  function automatic logic [MACROS-1:0] planted_faults(string list);
+    logic [MACROS-1:0] faulty;
+    string name;
+    int start;
+    bit found;
+    faulty = '0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        found = 1'b0;
+        for (int m = 0; m < MACROS; m++) begin
+          if (contains($sformatf("ste_tb.dut.u_engine.%s.u_sram.u_macro", macro_label(m)), name)) begin
+            faulty[m] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if (!found) fail($sformatf("+macro_fault name '%s' is in no macro path", name));
+        start = i + 1;
+      end
+    end
+    return faulty;
+  endfunction
+
   task automatic test_mbist_fault();
     int cycles;
     logic [STATUS_BITS-1:0] st;
     logic [MACROS-1:0] faulty;
+    string list;
     cycle_limit = 20000;
     init_bench();
     faulty = '0;
-    if (!$value$plusargs("faulty=%h", faulty) || faulty == 0) fail("MBIST fault run without +faulty");
+    if ($value$plusargs("macro_fault=%s", list)) faulty = planted_faults(list);
+    if (faulty == 0) fail("MBIST fault run without a macro in +macro_fault");
     mbist_write(2'b11);
     mbist_wait_done(cycles, st);
     if (st[MACROS+1:2] != ~faulty || st[STATUS_BITS-1:MACROS+2] != faulty)
       fail($sformatf("MBIST with faults in %b: pass %b, fail %b", faulty, st[MACROS+1:2], st[STATUS_BITS-1:MACROS+2]));
     $display("MBIST with faults in %b: %0d clk cycles, status %h", faulty, cycles, st);
+    for (int i = 0; i < MACROS; i++)
+      $display("MBIST macro %0d %s: planted %b, pass %b, fail %b", i, macro_label(i), faulty[i], st[2 + i],
+               st[MACROS + 2 + i]);
     mbist_write(2'b00);
     check_idcode();
   endtask
@@ -2715,7 +2781,7 @@ module ste_tb;
     limit = (mode == 2 || mode == 3) ? rnd_range(6, 30) : 0;
     set_config(base, band, limit, rnd_range(300, 600));
     $display("random seed %0d: base %0d band %0d limit %0d quiet %0d", seed, base, band, limit, reg_quiet);
-    print_at(base + 512);
+    print_at(base + WINDOW / 2);
     wait_cycles(20);
     ack_ready_pct = (mode == 3) ? rnd_range(35, 60) : rnd_range(60, 90);
     elect_ready_pct = (mode == 3) ? rnd_range(35, 60) : rnd_range(50, 90);
@@ -3039,13 +3105,160 @@ module ste_tb;
     check_quiet_registers();
   endtask
 
+  // Inserts and prints at level 0, at the top level and one tick beyond each edge
+  task automatic case_edges();
+    longint base;
+    longint top;
+    int c[14];
+    base = 350000;
+    top = base + WINDOW - 1;
+    empty_ladders();
+    set_config(base, 0, 0, 200);
+    print_at(base + WINDOW / 2);
+    wait_cycles(40);
+
+    // upper edge
+    c[0] = insert_stop(0, 0, 1, top, 0);
+    c[1] = insert_stop(0, 1, 2, top, -3);
+    c[2] = insert_stop(0, 0, 3, top + 1, 0);
+    c[3] = insert_stop(1, 0, 4, base, 0);
+    c[4] = insert_stop(1, 1, 5, base - 1, 2);
+    expect_ack(c[0], INSERTED);
+    expect_ack(c[1], INSERTED);
+    expect_ack(c[2], REJECT_WINDOW);
+    expect_ack(c[3], INSERTED);
+    expect_ack(c[4], REJECT_WINDOW);
+    print_at(top - 1);
+    quiesce(1'b1);
+    none_elected("edges, print one below the top level", '{c[0], c[1]});
+    print_at(top + 1);
+    quiesce(1'b1);
+    elected_in_order("edges, print one above the window", '{c[0], c[1]});
+    none_elected("edges, print one above the window", '{c[3]});
+
+    // top level of the sell side with the market above the window
+    c[5] = insert_stop(0, 0, 6, top, 0);
+    c[6] = insert_stop(1, 1, 7, top, 4);
+    c[7] = insert_stop(1, 0, 8, top, 0);
+    c[8] = insert_stop(1, 0, 9, top + 1, 0);
+    expect_ack(c[5], REJECT_CROSSED);
+    expect_ack(c[6], INSERTED);
+    expect_ack(c[7], INSERTED);
+    expect_ack(c[8], REJECT_WINDOW);
+    print_at(top);
+    quiesce(1'b1);
+    elected_in_order("edges, sell print at the top level", '{c[6], c[7]});
+
+    // lower edge
+    c[9] = insert_stop(0, 0, 10, base, 0);
+    expect_ack(c[9], REJECT_CROSSED);
+    print_at(base + 1);
+    quiesce(1'b1);
+    none_elected("edges, print one above level 0", '{c[3]});
+    print_at(base - 1);
+    quiesce(1'b1);
+    elected_in_order("edges, print one below the window", '{c[3]});
+
+    // level 0 of the buy side with the market below the window
+    c[10] = insert_stop(1, 0, 11, base, 0);
+    c[11] = insert_stop(0, 0, 12, base, 0);
+    c[12] = insert_stop(0, 1, 13, base, -6);
+    c[13] = insert_stop(0, 0, 14, base - 1, 0);
+    expect_ack(c[10], REJECT_CROSSED);
+    expect_ack(c[11], INSERTED);
+    expect_ack(c[12], INSERTED);
+    expect_ack(c[13], REJECT_WINDOW);
+    print_at(base);
+    quiesce(1'b1);
+    elected_in_order("edges, buy print at level 0", '{c[11], c[12]});
+    check_quiet_registers();
+  endtask
+
+  // Stops at both ends of every level-table bank of both sides. Each side is walked
+  // once with ELECT_LIMIT 2 and three stops a level, which puts a count halt inside
+  // every level, and once with no limit, for the level step across each bank edge.
+  task automatic case_banks();
+    longint base;
+    int levels[$];
+    int buy[$];
+    int sell[$];
+    int late[2];
+    int t0;
+    base = 360000;
+    empty_ladders();
+    for (int b = 0; b < BANKS; b++) begin
+      levels.push_back(b * TABLE_WORDS);
+      levels.push_back(b * TABLE_WORDS + TABLE_WORDS - 1);
+    end
+    set_config(base, 0, 2, 200);
+    print_at(base - 1);
+    wait_cycles(40);
+    foreach (levels[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        buy.push_back(insert_stop(0, k & 1, 100 + 3 * i + k, base + levels[i], k - 1));
+        expect_of[buy[buy.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+
+    // The sell stops are inserted while the first halt holds the buy walk in level 0.
+    print_at(base + WINDOW);
+    t0 = cyc;
+    while (!mt_halt && cyc - t0 < 200) @(negedge clk);
+    if (!mt_halt) fail("banks: no count halt in the buy walk");
+    late[0] = insert_stop(0, 0, 90, base, 0);
+    late[1] = insert_stop(0, 0, 91, base + WINDOW - 1, 0);
+    expect_of[late[0]] = REJECT_CROSSED;
+    expect_of[late[1]] = REJECT_CROSSED;
+    for (int i = levels.size() - 1; i >= 0; i--) begin
+      for (int k = 0; k < 3; k++) begin
+        sell.push_back(insert_stop(1, k & 1, 200 + 3 * i + k, base + levels[i], 1 - k));
+        expect_of[sell[sell.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+    quiesce(1'b1);
+    elected_in_order("banks, buy walk with count halts", buy);
+    none_elected("banks, buy walk with count halts", sell);
+    print_at(base - 1);
+    quiesce(1'b1);
+    elected_in_order("banks, sell walk with count halts", sell);
+
+    // no limit
+    reg_write(R_ELECT_LIMIT, 0);
+    wait_cycles(250);
+    buy.delete();
+    sell.delete();
+    foreach (levels[i]) begin
+      for (int k = 0; k < 2; k++) begin
+        buy.push_back(insert_stop(0, k, 300 + 2 * i + k, base + levels[i], 0));
+        expect_of[buy[buy.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+    print_at(base + WINDOW);
+    quiesce(1'b1);
+    elected_in_order("banks, buy walk", buy);
+    for (int i = levels.size() - 1; i >= 0; i--) begin
+      for (int k = 0; k < 2; k++) begin
+        sell.push_back(insert_stop(1, k, 400 + 2 * i + k, base + levels[i], 0));
+        expect_of[sell[sell.size() - 1]] = INSERTED;
+      end
+    end
+    wait_orders();
+    print_at(base - 1);
+    quiesce(1'b1);
+    elected_in_order("banks, sell walk", sell);
+    check_quiet_registers();
+  endtask
+
   // MBIST started in mid-traffic
   task automatic case_r8();
     int cycles;
     logic [STATUS_BITS-1:0] st;
     empty_ladders();
     set_config(340000, 0, 0, 300);
-    print_at(340000 + 512);
+    print_at(340000 + WINDOW / 2);
     matcher_on = 1'b1;
     matcher_dmin = 6;
     matcher_dmax = 30;
@@ -3167,10 +3380,12 @@ module ste_tb;
     case_r3_r4();
     case_r6();
     case_r9();
+    case_edges();
+    case_banks();
     case_r8();
 
     // Last, so that a miss here hides none of the cases above. The TAP check runs beside it.
-    $display("directed cases R1 to R9: %0d mismatches", errors);
+    $display("directed cases R1 to R9, window edges and banks: %0d mismatches", errors);
     fork
       case_wide();
       check_idcode();
@@ -3838,7 +4053,7 @@ module ste_tb;
     cycle_limit = 120000;
     init_bench();
     set_config(200000, 0, 0, 300);
-    print_at(200000 + 512);
+    print_at(200000 + WINDOW / 2);
 
     // each reset alone and together, at its minimum length, in mid-traffic
     reset_scenario(1'b1, 1'b0, 1'b0);
@@ -4152,11 +4367,7 @@ module ste_tb;
   endtask
 
   function automatic void phase_in_order(string what, int crefs[$]);
-    foreach (crefs[i]) begin
-      if (!elect_t_of.exists(crefs[i])) fail($sformatf("sell write-back: stop ref %0d of %s not elected", crefs[i], what));
-      else if (i > 0 && elect_t_of.exists(crefs[i - 1]) && elect_t_of[crefs[i]] <= elect_t_of[crefs[i - 1]])
-        fail($sformatf("sell write-back: stop ref %0d of %s elected ahead of ref %0d", crefs[i], what, crefs[i - 1]));
-    end
+    elected_in_order($sformatf("sell write-back, %s", what), crefs);
   endfunction
 
   // A count halt in the second crossed sell level, which the walk takes from the sweep's
