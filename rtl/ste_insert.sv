@@ -48,7 +48,7 @@ module ste_insert #(
   // order store
   output logic                  store_ce,
   output logic                  store_we,
-  output logic [9:0]            store_addr,
+  output logic [3:0][9:0]       store_addr,
   output logic [63:0]           store_wdata,
   input  logic [63:0]           store_rdata,
   output logic                  tombstone_add,
@@ -92,6 +92,7 @@ module ste_insert #(
   logic [31:0]           stop_price;
   logic [15:0]           tag_or_offset;
   logic [9:0]            order_handle;
+  logic [3:0][9:0]       store_handle;
   logic [31:0]           client_reference;
 
   // sequence state
@@ -105,6 +106,7 @@ module ste_insert #(
   logic [15:0]           insert_count;
   logic [3:0]            status;
   logic                  alloc_pending;
+  logic                  level_write;
   logic [9:0]            ack_handle;
   logic [15:0]           ack_tag;
 
@@ -261,12 +263,35 @@ module ste_insert #(
       quantity         <= order_data[115:96];
       stop_price       <= order_data[95:64];
       tag_or_offset    <= order_data[63:48];
-      order_handle     <= order_data[41:32];
       client_reference <= order_data[31:0];
       level            <= head_level;
     end else if ((state == RECOMPUTE) & !rebase_busy) begin
       level            <= held_offset[LEVEL_BITS-1:0];
     end
+  end
+
+  // The cancel's handle is held in five copies, one for the free-map probe
+  // and the acknowledgment and one for each order-store bank, because one
+  // register with all these loads limited capture timing. keep stops
+  // synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start) begin
+      order_handle <= order_data[41:32];
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_store_handle
+    logic [9:0] handle;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (start) begin
+        handle <= order_data[41:32];
+      end
+    end
+
+    assign store_handle[b] = handle;
   end
 
   always_ff @(posedge clk) begin
@@ -303,6 +328,19 @@ module ste_insert #(
 
   assign alloc = alloc_pending;
 
+  // The level word of an accepted insert is written in the acknowledge step,
+  // a cycle after the commit, so that the crossing check ends in a register
+  // and not at the level-table enables. No other unit can reach the tables
+  // before the sequence ends, and the occupancy bit is still set at the
+  // commit.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      level_write <= 1'b0;
+    end else begin
+      level_write <= accept;
+    end
+  end
+
   // The tag is the count of accepted inserts.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -322,7 +360,7 @@ module ste_insert #(
   always_comb begin
     store_ce      = 1'b0;
     store_we      = 1'b0;
-    store_addr    = entry;
+    store_addr    = {4{entry}};
     store_wdata   = new_word;
     table_ce      = 1'b0;
     table_we      = 1'b0;
@@ -330,38 +368,45 @@ module ste_insert #(
     set_valid     = 1'b0;
     tombstone_add = 1'b0;
     case (state)
+      // The level word is read here whether or not the level is occupied,
+      // so that the occupancy probe stays off the table enables. The word
+      // of an empty level is never used.
       ENTRY: begin
         store_ce   = free_valid & !restart;
         store_we   = 1'b1;
-        store_addr = free_handle;
-        table_ce   = free_valid & !restart & probe_occupied;
+        store_addr = {4{free_handle}};
+        table_ce   = free_valid & !restart;
       end
       TAIL: begin
         store_ce   = !restart;
-        store_addr = level_tail;
+        store_addr = {4{level_tail}};
       end
       COMMIT: begin
-        table_ce  = accept;
-        table_we  = 1'b1;
         set_valid = accept;
         if (occupied) begin
           store_ce    = accept;
           store_we    = 1'b1;
-          store_addr  = level_tail;
+          store_addr  = {4{level_tail}};
           store_wdata = {entry, store_rdata[53:0]};
-          table_wdata = {1'b0, level_head, entry, level_count + 11'd1};
         end
       end
       CHECK: begin
         store_ce   = !probe_free;
-        store_addr = order_handle;
+        store_addr = store_handle;
       end
       MARK: begin
         store_ce      = cancel_match;
         store_we      = 1'b1;
-        store_addr    = order_handle;
+        store_addr    = store_handle;
         store_wdata   = {cancel_word[63:54], 1'b1, cancel_word[52:0]};
         tombstone_add = cancel_match;
+      end
+      ACK: begin
+        table_ce = level_write;
+        table_we = 1'b1;
+        if (occupied) begin
+          table_wdata = {1'b0, level_head, entry, level_count + 11'd1};
+        end
       end
       default: begin
       end

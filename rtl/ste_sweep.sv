@@ -376,13 +376,19 @@ module ste_sweep #(
   // --------------------------------------------------------------------------
   // Level-table port
   // --------------------------------------------------------------------------
+  logic                    use_access;
   logic [LEVEL_BITS-1:0]   port_level;
   logic                    port_ce;
   logic                    port_we;
 
-  assign port_level = claim ? found_level : access_level;
+  // A claim needs the walk granted and the block running, while every other
+  // access comes from a running sequence or the halt write-back. The address
+  // and the bank decode are therefore chosen by those two flags and not by
+  // the late claim, which only enables the chosen bank.
+  assign use_access = !walk_grant | halted;
+  assign port_level = use_access ? access_level : found_level;
   assign port_ce    = claim | access_ce;
-  assign port_we    = !claim & access_we;
+  assign port_we    = access_we;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -499,14 +505,13 @@ module ste_sweep #(
   assign probe_occupied = occupancy[probe_level];
   assign probe_crossed  = SELL ? (probe_mark >= watermark) : (probe_mark <= watermark);
 
-  always_comb begin
-    scan_bits = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (scan_group == GROUP_BITS'(g)) begin
-        scan_bits = occupancy[g*32 +: 32];
-      end
-    end
-  end
+  // The group is picked by an index into the bitmap, padded with empty
+  // groups to a power of two, so that synthesis builds a mux tree and not a
+  // chain of one compare and mux for each group.
+  logic [(1 << GROUP_BITS)-1:0][31:0] scan_groups;
+
+  assign scan_groups = ((1 << GROUP_BITS) * 32)'(occupancy);
+  assign scan_bits   = scan_groups[scan_group];
 
   // --------------------------------------------------------------------------
   // State for the arbiter and cascade control
