@@ -98,6 +98,14 @@ The targets are compared with the measured figures in the following table.
   read-ahead write-back that no reachable operation reads (review table,
   P3). The fourth adds level-table reads for the insert on idle cycles,
   whose data no unit takes.
+- The level word of an accepted insert is written in the acknowledge step,
+  one cycle after the commit, where the plan writes it in the commit cycle
+  (review finding R1). The occupancy bit is still set at the commit, and no
+  other unit reaches the level tables before the insert's sequence ends.
+  That rests on the bench and on k-induction proofs of the walk, the sweep's
+  port select and the insert's write timing, which were run on the unit
+  modules and are not part of the repository. No equivalence proof of the
+  whole engine against release 1.1's was made.
 - The cell count stands 32% above the planned 50,000 instances (R14), below
   the locked ceiling.
 - The Liberty models' input arcs hold exactly the chip's 5% derates. A chip
