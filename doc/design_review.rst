@@ -225,8 +225,12 @@ macros as level ``ste1024`` (Goosefish-STE specification, section 11), was
 reviewed by a reader who had no part in it, hunting faults at limits, mode
 changes and budgets that appear in the move from 768 ticks and ten macros.
 Each case was checked against the files that it names. The findings are
-listed in the following table. Their covers are those of release 2.0, and
-none of them has been run yet.
+listed in the following table. Their covers are those of release 2.0. At
+commit 6e1e50b the bench covers of D1 and D3 passed, the placement of D4
+reached +121.5 ps (run R14) and the floorplan and bump checks of D5 passed
+on runs R13 and R14 before routing. The covers on the routed layout (D2,
+the routed part of D4 and the final database check of D5) have not run
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +245,7 @@ none of them has been run yet.
      - medium
      - The testbench holds a window of 768 ticks and ten macros, and its fault run passes ``+faulty=188``, the fail bits of a layout with three banks a side. At 1,024 ticks it shifts 22 of the 26 bits of ``MBIST_STATUS`` and reads the two new pass bits as fail bits, so ``test=mbist`` fails, as does the first check of the window in the ``ID`` register.
      - The testbench's window and macro count follow the RTL default, the testbench stops at once when the window read from the ``ID`` register differs from its own, and the planted-fault mask is worked out from the macro names.
-     - ``test=mbist`` and ``test=mbist_fault`` at 1,024 ticks, the latter with a data bit stuck in ``u_buy_table[3]`` and ``u_sell_table[3]``, the fourth level-table bank of each side (status 0x0223DDE, Goosefish-STE test protocol, section 3.3)
+     - ``test=mbist`` and ``test=mbist_fault`` at 1,024 ticks, the latter with a data bit stuck in nine of the twelve macros, the fourth level-table bank of each side among them, and one macro of each group left passing. Both passed at commit 6e1e50b. The SVF replay's fault case plants the two fourth banks alone (status 0x0223DDE, Goosefish-STE test protocol, section 3.3).
    * - D2
      - high
      - The SVF writer and its replay hold ten macros and 22 status bits, and the scan capture check expects ten wrappers. On a good routed netlist with twelve macros the SVF program reports a mismatch on the two new pass bits, the replay finds four macros without a fail bit, and the capture check fails, so the TAP-driven MBIST exit criterion of the requirements fails.

@@ -394,7 +394,8 @@ Macro  Instance                                      Master               Pass  
 =====  ============================================  ===================  ====  ====
 
 As an example, a run with a data bit stuck in ``u_buy_table[3]`` and
-``u_sell_table[3]``, the fault case of the testbench, must read 0x0223DDE.
+``u_sell_table[3]``, the fault case of the SVF replay (``make
+mbist-replay-faults``), must read 0x0223DDE.
 That is busy 0, done 1, pass 0xF77 and fail 0x088, so macros 3 and 7 failed.
 
 3.4 Run time
