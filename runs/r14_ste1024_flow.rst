@@ -67,6 +67,23 @@ a scan-in pin (``u_core_reset.meta``, -52.5 ps).
 Global routing overflowed nowhere and used 23.4% of the resources, with
 549,556 um of wire, and read +23.6 ps of setup slack after its repair.
 
+Detailed routing ended with no violation after 1 h 52 min on seven cores,
+through the following counts of its iterations::
+
+    Number of violations = 22126
+    Number of violations = 3681
+    Number of violations = 3085
+    Number of violations = 72
+    Number of violations = 3
+    Number of violations = 3
+    Number of violations = 0
+    Total wire length = 435651 um.
+    Total number of vias = 760801.
+
+The run was stopped in the flow's final report, before the ECO stage, when
+the working session ended. Sign-off was not run on the routed layout, so
+routed slack, hold, IR drop, DRC, LVS and the views are still to come.
+
 The results are compared with run R13 in the following table.
 
 =================  ==========  ==========
@@ -78,6 +95,7 @@ WNS placed (ps)    +34.7       +121.5
 WNS after tree     +14.9       +17.1
 Hold buffers       441         6,342
 Overflow           0           0
+Router markers     --          0
 =================  ==========  ==========
 
 .. image:: pictures/r14_placed.png

@@ -27,7 +27,7 @@ R10    06420cb        GDS         +11.4    0        +7.6    0         0      12,
 R11    82a2967        patch       +10.8    0        +7.6    0         0      12,142      trial on R10's database
 R12    82a2967        patch       +10.8    0        +7.6    0         0      12,142      release 1.1
 R13    38c6573        global rt   +34.7    0        --      0         --     12,536      outline frozen, D4 path
-R14    6e1e50b        placement   +121.5   0        --      --        --     12,734      routed after +100 ps
+R14    6e1e50b        route       +121.5   0        --      0         0      12,734      routed after +100 ps
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 
 The area column is the synthesized chip area with macros, from the synthesis

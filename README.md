@@ -46,6 +46,7 @@ The targets are compared with the measured figures in the following table.
 | Setup slack at placement | +100 ps before detailed routing | +121.5 ps (all modes merged in the flow SDC, slow corner, derated) | R14, 3_ste_placed_timing.rpt |
 | Scan chains | 12, lengths within 1% | 554 and 555 flops (0.18%), 2 lockup latches | flow/check_floorplan.py on R14's global placement |
 | SLVT share | at most 25% of cells | 0 of 62,127 at global placement | as above |
+| Detailed routing | no marker | 0 violations, 435,651 um of wire (1 h 52 min on seven cores) | R14, 5_2_route.log |
 | Sign-off of the routed layout | `SIGNOFF PASS` | not yet run | |
 
 ### Closed
@@ -85,9 +86,18 @@ The targets are compared with the measured figures in the following table.
 
 ### Open
 
-- The routed layout of `ste1024`, its sign-off, the views and protocols of
-  release 2.0 and the release run are not done. Run R14 (commit 6e1e50b)
-  is going through the flow (runs/runs.rst).
+- Release 2.0 is not signed off. Run R14 (commit 6e1e50b) routed the
+  layout with no router violation, and stopped in the flow's final report
+  before the ECO stage. The ECO stage, `make signoff` on that layout with
+  the own checks (scan, STIL and SVF replays on 12 chains and 12 macros,
+  reset simulation, final database check), the views, the run record's
+  routed figures and the release run from a clean checkout are still to
+  do (runs/r14_ste1024_flow.rst). The flow's stamps keep R14's stages, so
+  `make signoff FLOW_CPUS=0-6` in the same build folder starts at the ECO
+  stage.
+- The flow's merged constraints leave `scan_en` free, so repair after the
+  clock tree spent itself on `scan_en` paths into scan-enable pins that no
+  sign-off mode times (R14, -140.1 ps before repair).
 - The committed views under views/ are release 1.1's. They are rebuilt from
   the final `ste1024` database, and sign-off's `rebuilt` check fails until
   then.
