@@ -80,9 +80,17 @@ through the following counts of its iterations::
     Total wire length = 435651 um.
     Total number of vias = 760801.
 
-The run was stopped in the flow's final report, before the ECO stage, when
-the working session ended. Sign-off was not run on the routed layout, so
-routed slack, hold, IR drop, DRC, LVS and the views are still to come.
+The flow's final report, with its own extraction and the merged
+constraints, gave the following lines at the slow corner::
+
+    worst slack max 54.47
+    tns max 0.00
+    Design area 13918 um^2 55% utilization.
+
+The run was stopped in the ECO stage's parasitics run, when the working
+session ended. Sign-off was not run on the routed layout, so sign-off's
+slack in each mode and corner, hold, IR drop, DRC, LVS and the views are
+still to come.
 
 The results are compared with run R13 in the following table.
 
