@@ -141,7 +141,8 @@ This runs the model's tests, `signoff run signoff/ste1024.toml --only
 lock,design,bench,coverage,mutants`, the flow of `ste1024` through global
 placement with scan stitching, the constraint, macro and supply checks, the
 database check of floorplan, pins and chains, and `signoff run --early` on
-the placed database. CI runs it through .ci/run.
+the placed database. CI runs it through .ci/run, which passed on commit 1c24672 in
+31 minutes with run R14 sharing the machine.
 
 ## Sign-off, views and release
 
