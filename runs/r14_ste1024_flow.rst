@@ -87,7 +87,14 @@ constraints, gave the following lines at the slow corner::
     tns max 0.00
     Design area 13918 um^2 55% utilization.
 
-The run was stopped in the ECO stage's parasitics run, when the working
+Sign-off's extraction of the routed layout (``--only parasitics``, which
+passed) then fed the ECO stage, whose timing of the merged constraints with
+those parasitics read, before any change::
+
+    [INFO FLW-0941] Before ECO, slow corner: worst setup 54.5 ps, worst hold 20.4 ps
+    [INFO FLW-0941] Before ECO, fast corner: worst setup 267.8 ps, worst hold 11.1 ps
+
+The run was stopped at the start of the ECO stage's repair, when the working
 session ended. Sign-off was not run on the routed layout, so sign-off's
 slack in each mode and corner, hold, IR drop, DRC, LVS and the views are
 still to come.

@@ -47,7 +47,7 @@ The targets are compared with the measured figures in the following table.
 | Scan chains | 12, lengths within 1% | 554 and 555 flops (0.18%), 2 lockup latches | flow/check_floorplan.py on R14's global placement |
 | SLVT share | at most 25% of cells | 0 of 62,127 at global placement | as above |
 | Detailed routing | no marker | 0 violations, 435,651 um of wire (1 h 52 min on seven cores) | R14, 5_2_route.log |
-| Setup slack after routing | not negative | +54.5 ps (flow's own extraction, merged constraints, slow corner) | R14, 6_finish.rpt |
+| Slack after routing | not negative | setup +54.5 ps (SS), hold +11.1 ps (FF), merged constraints with sign-off's extraction, before the ECO stage | R14, 6_eco.log |
 | Sign-off of the routed layout | `SIGNOFF PASS` | not yet run | |
 
 ### Closed
@@ -88,8 +88,8 @@ The targets are compared with the measured figures in the following table.
 ### Open
 
 - Release 2.0 is not signed off. Run R14 (commit 6e1e50b) routed the
-  layout with no router violation and wrote its final database (the flow's
-  own slack +54.5 ps), and stopped in the ECO stage's parasitics run. The ECO stage, `make signoff` on that layout with
+  layout with no router violation and wrote its final database, and stopped at the start of the ECO stage's
+  repair. The ECO stage, `make signoff` on that layout with
   the own checks (scan, STIL and SVF replays on 12 chains and 12 macros,
   reset simulation, final database check), the views, the run record's
   routed figures and the release run from a clean checkout are still to
