@@ -77,7 +77,7 @@ signoff: flow-eco
 
 own-checks: bumps-check bumps-check-bad final-check macro-cones macro-cones-cases scan-sim scan-sim-bad \
             scan-capture scan-capture-bad scan-stil scan-replay scan-replay-bad \
-            mbist-replay mbist-replay-faults mbist-svf-bad reset-x reset-x-bad check-cases \
+            mbist-replay mbist-replay-faults mbist-svf-bad reset-x-gates reset-x-gates-bad check-cases \
             check-liberty-model check-liberty-model-bad
 
 # The Liberty check runs beside sign-off, so it reads the parasitics that the
