@@ -127,11 +127,11 @@ def write_png(path, width, height, rows):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--voltage", required=True, help="sign-off's ir/NET.voltage.csv")
-parser.add_argument("--bumps", required=True, help="bump list of the grid (ste.bumps.toml)")
+parser.add_argument("--bumps", required=True, help="bump list of the grid (signoff/ste1024.bumps.toml)")
 parser.add_argument("--net", required=True, choices=["VDD", "VSS"])
 parser.add_argument("--volts", type=float, default=0.7)
-parser.add_argument("--width", type=float, default=105.3)
-parser.add_argument("--height", type=float, default=210.6)
+parser.add_argument("--width", type=float, required=True, help="die width in um")
+parser.add_argument("--height", type=float, required=True, help="die height in um")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 

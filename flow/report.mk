@@ -70,18 +70,21 @@ picture-placed:
 # Static drop maps
 # ----------------------------------------------------------------------------
 # Each map has its colour scale in mV, from no drop to the rail's worst.
-IR_BUMPS ?= signoff/ste.bumps.toml
+IR_BUMPS ?= signoff/ste1024.bumps.toml
 
 picture-ir:
 	@for input in $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(IR_BUMPS); do \
 	  test -r $$input || { echo "picture-ir: ERROR missing input $$input"; exit 1; }; \
 	done
 	mkdir -p $(REPORT_WORK)
-	set -e; for net in VDD VSS; do \
+	set -e; die=$$(python3 -c "import json; f = json.load(open('$(SIGNOFF_OUT)/report.json'))['figures']; \
+	  print(f['die_width_um'], f['die_height_um'])"); \
+	set -- $$die; test $$# -eq 2 || { echo "picture-ir: ERROR no die size in $(SIGNOFF_OUT)/report.json"; exit 1; }; \
+	for net in VDD VSS; do \
 	  picture=$(REPORT_WORK)/ste_$$(echo $$net | tr A-Z a-z)_drop.png; \
 	  rm -f $$picture; \
 	  taskset -c $(REPORT_CPUS) python3 flow/picture_ir.py --voltage $(SIGNOFF_OUT)/ir/$$net.voltage.csv \
-	    --bumps $(IR_BUMPS) --net $$net --out $$picture; \
+	    --bumps $(IR_BUMPS) --net $$net --width $$1 --height $$2 --out $$picture; \
 	  test -s $$picture; \
 	done
 
