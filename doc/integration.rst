@@ -162,6 +162,12 @@ macro, so it counts nearly three times the macro power of the specification
 (Goosefish-STE specification, section 8.4). The drop that sign-off reports
 therefore overstates the drop at the specification's power.
 
+In run R14 the MBIST run drew 58.73 mW and the sustained cascade 57.52 mW at
+the typical corner, so the MBIST run is the workload. The worst static drop
+was 1.61% (11.3 mV) on VDD, at a buy level-table macro near the north edge,
+and 1.32% (9.3 mV) on VSS, which leaves the chip 0.79 and 1.08 points of the
+2.4% at the workload's power.
+
 3.4 Leakage and SLVT share
 --------------------------
 
@@ -171,6 +177,9 @@ routed database, leaving out fill, decap and tap cells and the macros. The
 leakage of one copy is summed from the instance table of sign-off's power
 analysis at the typical corner. The macro part rests on the typical-only SRAM
 view, so it is an estimate, and sixteen copies draw sixteen times it.
+
+In run R14 no SLVT cell was used, and sign-off's power analysis gave 1.64 mW
+of leakage for one copy at the typical corner.
 
 4. Clocks and resets
 ====================
@@ -196,6 +205,12 @@ for hold, a derate of 5% on cells and nets, and 10% on the macros, which have
 a typical view only. Its port registers must be clocked within 60 ps (5% of
 the period) of the mean clock arrival, and the clock-pin slew inside the
 block is held to 60 ps.
+
+In run R14 the mean arrival of ``clk`` at the port registers was 296 ps at
+the slow corner, 219 ps at the typical and 176 ps at the fast one, with
+port registers within 15 ps of it (60 ps allowed), a skew of 35 ps over all
+``clk`` registers and a worst clock-pin slew of 54.9 ps. The mean arrivals
+of ``pclk`` and ``tck`` at the slow corner were 110 ps and 120 ps.
 
 4.2 Resets
 ----------
@@ -361,29 +376,51 @@ The following rules apply to every model.
   pins and ``scan_en`` in those modes from the budgets of section 5.1, and the
   block's own sign-off covers its inside in all four modes. The TAP pins are
   in the functional mode and therefore in the models.
-* Hold margin is small. In run R08 the worst hold slack of the block was
-  +7.6 ps at the fast corner, on an APB data input, and flat timing at the top
-  level can read it a few picoseconds worse than the block alone. The
-  worst functional setup slack in run R08 was +48.5 ps at the slow corner.
+* Hold margin is small. In run R14 the worst hold slack of the block was
+  +11.1 ps at the fast corner, from ``scan_in[0]`` into an observe register
+  of an order-store wrapper, and flat timing at the top level can read it a
+  few picoseconds worse than the block alone. The worst functional setup
+  slack in run R14 was +82.5 ps at the slow corner.
 
-Models written by the flow of commit 76ad696 from the patch stage's database
-of run R12, with the parasitics of that run's sign-off, compare with flat
-timing of the block as given in the following table. Each range runs from the highest to the lowest
-difference of model slack less flat slack over all compared ports, so a
-positive figure is optimistic, and 0.0 stands for less than 0.05 ps either
-way. The outputs are within 0.05 ps in every row, so every range starts at
-0.0.
+Models written by the flow of commit 6e1e50b from the final database of run
+R14, with the parasitics of that run's sign-off, compare with flat timing of
+the block as given in the following table. Each range runs from the highest
+to the lowest difference of model slack less flat slack over all compared
+ports, so a positive figure is optimistic, and 0.0 stands for less than
+0.05 ps either way. The outputs are within 0.05 ps in every row.
 
 ======  =====  ===================  ======================
 Corner  Check  With derates (ps)    Without derates (ps)
 ======  =====  ===================  ======================
-SS      setup  0.0 to -3.3          0.0 to -35.7
-SS      hold   0.0 to -6.4          0.0 to -22.9
-TT      setup  0.0 to -2.9          0.0 to -25.5
-TT      hold   0.0 to -3.4          0.0 to -15.9
-FF      setup  0.0 to -3.5          0.0 to -19.7
-FF      hold   0.0 to -2.0          0.0 to -12.0
+SS      setup  0.0 to -17.3         0.0 to -38.0
+SS      hold   +2.9 to -5.9         0.0 to -24.3
+TT      setup  0.0 to -14.0         0.0 to -28.8
+TT      hold   +6.7 to -3.6         +0.7 to -17.2
+FF      setup  0.0 to -11.1         0.0 to -24.3
+FF      hold   +6.5 to -2.2         +1.5 to -13.3
 ======  =====  ===================  ======================
+
+``make check-liberty-model`` fails on these models. It allows 1 ps of
+optimism, and the hold arcs of two inputs exceed it:
+
+=================  ======  ===================  ======================
+Input              Corner  With derates (ps)    Without derates (ps)
+=================  ======  ===================  ======================
+``tap_tms``        SS      +2.9                 -5.2
+``tap_tms``        TT      +6.7                 +0.7
+``tap_tms``        FF      +6.5                 +1.5
+``gw_order_valid`` TT      +2.1                 -11.3
+``gw_order_valid`` FF      +2.8                 -8.0
+=================  ======  ===================  ======================
+
+The setup arc of ``tap_tms`` is pessimistic by 17.3 ps at SS and 14.0 ps at
+TT with derates, beyond the check's 12 ps bound. Until the models are
+written without this optimism, the chip meets hold at the instance's
+``tap_tms`` pin with at least 7 ps and at its ``gw_order_valid`` pin with at
+least 3 ps of slack at every corner, as read by ``report_checks -to`` those
+pins with the models. These margins cover the largest figures of the table
+above. No check of the repository applies them, so they rest on the table
+alone.
 
 6. Test integration of sixteen copies
 =====================================

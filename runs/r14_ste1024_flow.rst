@@ -94,10 +94,132 @@ those parasitics read, before any change::
     [INFO FLW-0941] Before ECO, slow corner: worst setup 54.5 ps, worst hold 20.4 ps
     [INFO FLW-0941] Before ECO, fast corner: worst setup 267.8 ps, worst hold 11.1 ps
 
-The run was stopped at the start of the ECO stage's repair, when the working
-session ended. Sign-off was not run on the routed layout, so sign-off's
-slack in each mode and corner, hold, IR drop, DRC, LVS and the views are
-still to come.
+ECO stage and sign-off
+======================
+
+``make signoff FLOW_CPUS=0-6`` was run in the same build folder at commit
+2b2c94a, whose flow inputs equal 6e1e50b's, so the flow's stamps kept every
+stage up to the final database and the run started at the ECO stage. The
+ECO stage found nothing to repair and made no change (6_eco.rpt)::
+
+    changes                     0
+    corner   check   before (ps)  repaired (ps)  routed (ps)
+    slow     setup          54.5           54.5            -
+    slow     hold           20.4           20.4            -
+    fast     setup         267.8          267.8            -
+    fast     hold           11.1           11.1            -
+
+The views were written from the ECO stage's database, and
+``signoff run signoff/ste1024.toml`` then gave::
+
+    SIGNOFF FAIL ste1024 (not signed off): 29 passed; failed: record; open: rebuilt;
+      not applicable: frozen, antenna, levels
+    error run: runs/signoff.csv has no row for ste1024: run once with --record, and commit it
+
+Every check of the layout passed: placement, macros, grid, routing, drc
+(0 violations of 258 rules), lvs (0 shorts, 0 of 69,771 nets open),
+parasitics, corners, slack (84 items), clocks, electrical, sdc, constrained,
+exceptions, power, ir, equiv, rtl, structure, crossings, gatesim (12 runs on
+the synthesized and 12 on the final netlist, each from four starts), goals
+and the five project faults. ``record`` failed because runs/signoff.csv has
+no ``ste1024`` row yet; it is written by the release run's ``--record``.
+``rebuilt`` compared the committed views of release 1.1 and was open. After
+the views of this run were committed (567fe0a),
+``signoff run signoff/ste1024.toml --only rebuilt`` passed 8 of 8 items.
+
+The worst slack of each mode and corner, from sign-off's report.json, is
+given in the following table (ps).
+
+=======  ======  ======  ======  ======  ======  ======
+Mode     Setup   Hold    Setup   Hold    Setup   Hold
+         SS      SS      TT      TT      FF      FF
+=======  ======  ======  ======  ======  ======  ======
+func     +82.6   +20.4   +236.7  +16.0   +296.3  +11.5
+shift    +1028   +19.9   +1085   +15.9   +1116   +11.1
+capture  +54.5   +19.9   +237.0  +15.9   +296.4  +11.1
+mbist    +82.6   +20.4   +236.7  +16.0   +296.3  +11.5
+=======  ======  ======  ======  ======  ======  ======
+
+The worst paths, from ``make run-report`` (build/report/worst_paths.txt)::
+
+    setup  func  SS   worst +82.5 ps
+      u_engine.u_insert.probe_handle[0]$_DFFE_PP_/QN -> u_engine.u_order_store[3].u_sram.u_macro/addr_in[3]
+    setup  capture  SS   worst +54.5 ps
+      u_engine.u_insert.probe_handle[0]$_DFFE_PP_/QN -> u_engine.u_order_store[0].u_sram.observe[23]$_DFF_P_/D
+    hold  func  FF   worst +11.5 ps
+      scan_in[0] -> u_engine.u_order_store[0].u_sram.observe[48]$_DFF_P_/SI
+    hold  shift  FF   worst +11.1 ps   (the same path)
+
+``probe_handle`` is the netlist's name of the insert unit's original handle
+register, which drives the free map's 1,024-to-1 probe. The worst setup
+paths in func and capture run from its bit 0 through that probe into the
+address and observe pins of the order-store macros, not through the four
+per-macro copies of the handle, which have slack to spare.
+
+The other figures of the run were::
+
+    power 58.73 mW on test=mbist at TT (macros 42.93 mW, clock 6.37 mW)
+    drop VDD 1.608% (11.3 mV) at u_engine.u_buy_table[1].u_sram.u_macro, VSS 1.325% (9.27 mV)
+    clock skew 35.0 ps, port skew 19.0 ps, clock slew 54.9 ps (limit 60)
+    wire 435,652 um, 760,801 vias, 69,796 placed cells, utilization 55.2%
+
+``make power-compare`` measured the sustained cascade beside the MBIST run
+on this layout, at TT with the routed parasitics::
+
+    test=workload, cascade 3,175 to 3,828 ns    57.52 mW (macros 42.78 mW)
+    test=mbist, 888 to 9,136 ns                 58.73 mW (macros 42.93 mW)
+
+The MBIST run draws 1.2 mW more, so it stays the workload of the drop
+analysis, as in release 1.x.
+
+The own checks gave:
+
+- bumps-check and its bad case, final-check (0 failures), macro-cones
+  (162 of 62,005 cells, 0.26%, reach only macro inputs; none are fed only
+  from macro outputs) and its three cases: passed.
+- scan-sim (12 chains of 554 or 555 flops, 755 shift cycles, 6,650 scan
+  flops), scan-capture on all 12 macros, the STIL replay and the replay of
+  the STIL with the masked capture, and each bad case: passed.
+- mbist-replay on the final netlist::
+
+      svf_replay: 8 scans compared, 0 mismatches
+      svf_replay: MBIST_STATUS 0x003FFE, busy 0, done 1
+      svf_replay: failing macros (0 of 12): none
+      svf_replay: 5130 clk cycles from Update-DR of MBIST_RUN to done, 19983 to Capture-DR of the status read (limit 20000)
+
+  mbist-replay-faults failed exactly the two planted macros
+  (``u_buy_table[3]`` and ``u_sell_table[3]``, status 0x223DDE), and the
+  wrong instruction code failed as intended.
+- reset-x on the RTL failed to run: Icarus Verilog 13 stops while
+  elaborating rtl/ste_walk.sv (lines 132 to 135), exit 6. Commit cb4ac87
+  runs the same testbench on the synthesized netlist in ``make signoff``:
+  9 passed, 0 failed, 3 skipped, both bad cases caught.
+- check-liberty-model failed at all three corners, so its bad cases did not
+  run. The rows that failed (model slack less flat slack, ps)::
+
+      SS  setup derated  tap_tms         -17.3  pessimistic beyond 12 ps
+      SS  hold  derated  tap_tms          +2.9  optimistic
+      TT  hold  derated  gw_order_valid   +2.1  optimistic
+      TT  setup derated  tap_tms         -14.0  pessimistic beyond 12 ps
+      TT  hold  derated  tap_tms          +6.7  optimistic
+      FF  hold  derated  gw_order_valid   +2.8  optimistic
+      FF  hold  derated  tap_tms          +6.5  optimistic
+      FF  hold  underated tap_tms         +1.5  optimistic
+
+  Every other port of the ten groups came within the limits. In a session
+  of its own at FF, the model's session read the hold slack of
+  ``gw_order_valid`` at 17.8 ps derated and 38.4 ps underated, with the
+  reference arrival at the port moving from 164.4 to 173.0 ps, so the arc
+  took 12.0 ps of derate less the driver's 1.0 ps; flat timing lost 21.1 ps
+  between the same two states. The cause of the difference is not found.
+- ``make run-report`` stopped at picture-ir, which still named release
+  1.x's bump list and die (fixed in commit 61089a7, whose maps are below).
+
+.. image:: pictures/r14_routed.png
+
+.. image:: pictures/r14_vdd_drop.png
+
+.. image:: pictures/r14_vss_drop.png
 
 The results are compared with run R13 in the following table.
 

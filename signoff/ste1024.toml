@@ -202,7 +202,8 @@ needs   = ["build/flow/results/asap7/ste/eco/6_final.v"]
 # Power
 # ----------------------------------------------------------------------------
 # The MBIST run draws more than the sustained cascade (run R04: 48.19 mW
-# against 47.75 mW), so it is the workload.
+# against 47.75 mW; run R14, on the ste1024 layout: 58.73 mW against
+# 57.52 mW, make power-compare), so it is the workload.
 [power]
 workload = "test=mbist"
 from_ns  = "mbist_start_ns"

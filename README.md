@@ -22,9 +22,11 @@ pins on the west edge and the APB, TAP and scan pins on the south edge.
 
 This tree is release 2.0 in progress: the block at its planned size, sign-off
 level `ste1024` (signoff/ste1024.toml with the locked
-signoff/ste1024.limits.toml). It is not signed off. The figures below are
-from commit 6e1e50b (RTL, bench and placement) and from run R14 on that
-commit, unless a row says otherwise.
+signoff/ste1024.limits.toml). It is not signed off and not released. The
+figures below are from commit 6e1e50b (RTL, bench and flow inputs) and from
+run R14 on that commit, whose `make signoff` was run at commit 2b2c94a with
+the same flow inputs (runs/r14_ste1024_flow.rst), unless a row says
+otherwise.
 
 Releases 1.0 and 1.1 (level `ste`, 768 ticks, ten macros) are signed off and
 stay buildable from their own commits, 05ebd82 and ed8b7e1 ("Building the
@@ -35,20 +37,25 @@ The targets are compared with the measured figures in the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Print to first election | 8 cycles | 7 cycles | `signoff` bench at 6e1e50b, worst over all 17 runs |
+| Print to first election | 8 cycles | 7 cycles | `signoff` bench of R14's sign-off, worst over all 17 runs |
 | Stop interval within a level | 1 cycle | 1 cycle | as above |
 | Level step | 4 cycles | 3 cycles (`test=resets`) | as above |
 | MBIST run, TAP start to all passed | 20,000 cycles | 5,544 cycles (`test=directed`; 5,312 in `test=mbist`) | as above |
-| Line and branch coverage | 90% each | 99.7% and 99.0% | `signoff` coverage at 6e1e50b |
-| Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 18 of 20 (90%) | `signoff` mutants at 6e1e50b |
-| Synthesized cells | 100,000 locked ceiling, about 50,000 planned | 64,012 at the first synthesis (R13), 65,890 at 6e1e50b (R14) | synthesis report |
+| MBIST replay of the SVF on the final netlist | 20,000 cycles, all 12 macros pass | 5,130 cycles to done, 12 of 12 pass; two planted faults fail exactly those two | R14, `make mbist-replay mbist-replay-faults` |
+| Line and branch coverage | 90% each | 99.7% and 99.0% | `signoff` coverage of R14's sign-off |
+| Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 18 of 20 (90%) | `signoff` mutants of R14's sign-off |
+| Synthesized cells | 100,000 locked ceiling, about 50,000 planned | 64,012 at the first synthesis (R13), 65,878 in sign-off's synthesis of 6e1e50b | synthesis report, `signoff` size |
 | Outline | 2:1, 52% of the first netlist with scan | 113.94 x 227.88 um (25,965 um2), 52.0% for R13's netlist, 52.8% for R14's | flow/floorplan.py |
 | Setup slack at placement | +100 ps before detailed routing | +121.5 ps (all modes merged in the flow SDC, slow corner, derated) | R14, 3_ste_placed_timing.rpt |
-| Scan chains | 12, lengths within 1% | 554 and 555 flops (0.18%), 2 lockup latches | flow/check_floorplan.py on R14's global placement |
-| SLVT share | at most 25% of cells | 0 of 62,127 at global placement | as above |
-| Detailed routing | no marker | 0 violations, 435,651 um of wire (1 h 52 min on seven cores) | R14, 5_2_route.log |
-| Slack after routing | not negative | setup +54.5 ps (SS), hold +11.1 ps (FF), merged constraints with sign-off's extraction, before the ECO stage | R14, 6_eco.log |
-| Sign-off of the routed layout | `SIGNOFF PASS` | not yet run | |
+| Scan chains | 12, lengths within 1% | 554 and 555 flops (0.18%), 2 lockup latches; all 12 shifted through | R14, final-check and `make scan-sim` |
+| SLVT share | at most 25% of cells | 0 | R14, final-check |
+| Utilization of the routed core | none | 55.2% (cells and macros over the core) | R14, `signoff` placement |
+| Setup and hold slack, four modes, SS, TT and FF | not negative | setup +54.5 ps (capture, SS), hold +11.1 ps (shift and capture, FF) | R14, `signoff` slack |
+| Static IR drop | 2.4% a rail | VDD 1.61%, VSS 1.32%, MBIST workload (58.73 mW, above the cascade's 57.52 mW) | R14, `signoff` ir and `make power-compare` |
+| DRC and LVS | clean | 0 violations; 0 shorts, 0 opens | R14, `signoff` drc and lvs |
+| Macro observability in test | below 1% | 0.26% of cells reach only macro inputs, 0% are fed only by macro outputs | R14, `make macro-cones` |
+| Liberty models against flat timing | no arc optimistic | optimistic by up to 6.7 ps (hold of `tap_tms`, TT, derated) | R14, `make check-liberty-model` (fails) |
+| Sign-off of the routed layout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 29 checks passed, `record` failed (no `ste1024` row in runs/signoff.csv), `rebuilt` open with release 1.1's views; `rebuilt` passed once R14's views were committed (567fe0a) | R14, `signoff run signoff/ste1024.toml` |
 
 ### Closed
 
@@ -72,36 +79,52 @@ The targets are compared with the measured figures in the following table.
   cases at levels 0 and 1,023, beyond both edges and in each of the four
   banks of each side.
 - The SVF writer and replay and the scan capture check take the macro count
-  and the status length from the netlist. On the synthesized 1,024-tick
-  netlist the replay passed all 12 macros in 5,130 cycles and failed exactly
-  the two planted ones.
+  and the status length from the netlist.
 - Floorplan generator with a fixed west channel of at least 14 um and the
   south pins placed by the die alone. The outline was sized from the first
   synthesis and the bump check run on it before it was frozen (run R13).
-- Liberty models whose input setup and hold arcs carry the block's own
-  derates, and `make check-liberty-model`, which judges them with the chip's
-  derates and without them. Developed on release 1.1's database, where the
-  models came within 0.05 ps at every port and corner.
+- Run R14: routed with no router violation, the ECO stage found nothing to
+  repair, and every check of sign-off on the layout passed (timing in all
+  four modes at three corners, clocks, electrical, DRC, LVS, IR drop, power,
+  equivalence, gate simulation of the final netlist, the project faults).
+  The own checks passed on it but for the two below: scan shift through all
+  12 chains, the scan capture check on all 12 macros, the STIL replay, the
+  SVF replay on the final netlist with its fault and wrong-code cases, the
+  bump check, the macro observability check and the final database check.
+- The views of R14's final database are committed under views/ (commit
+  567fe0a), and sign-off's `rebuilt` passes with them.
 - Flow stages kept by a sha1 of their inputs, so that a new checkout does
   not rebuild a layout whose inputs did not change.
 
 ### Open
 
-- Release 2.0 is not signed off. Run R14 (commit 6e1e50b) routed the
-  layout with no router violation and wrote its final database, and stopped at the start of the ECO stage's
-  repair. The ECO stage, `make signoff` on that layout with
-  the own checks (scan, STIL and SVF replays on 12 chains and 12 macros,
-  reset simulation, final database check), the views, the run record's
-  routed figures and the release run from a clean checkout are still to
-  do (runs/r14_ste1024_flow.rst). The flow's stamps keep R14's stages, so
-  `make signoff FLOW_CPUS=0-6` in the same build folder starts at the ECO
-  stage.
+- Release 2.0 is not signed off and not released. The release run, one
+  `make signoff FLOW_CPUS=0-6 SIGNOFF_ARGS=--record` of the release commit
+  in a clean checkout with build/ linked to an empty folder, followed by
+  `signoff run signoff/ste1024.toml --release`, has not been made. It takes
+  about four hours on seven cores. Sign-off's `record` check fails until
+  that run writes the `ste1024` rows of runs/signoff.csv.
+- `make check-liberty-model` fails on R14's models at all three corners. The
+  hold arcs of `tap_tms` are optimistic by 2.9 ps (SS), 6.7 ps (TT) and
+  6.5 ps (FF) with the chip's derates, and by 1.5 ps at FF without them;
+  the hold arc of `gw_order_valid` by 2.1 ps (TT) and 2.8 ps (FF) with
+  derates. The setup arc of `tap_tms` is pessimistic by 17.3 ps (SS) and
+  14.0 ps (TT), beyond the 12 ps bound. Every other port is within the
+  limits. The cause in the model writer is not found; the integration notes
+  (section 5.3) give the margins that an integrator adds meanwhile. Release
+  1.1's models came within 0.05 ps on release 1.1's layout.
+- The four-state reset simulation on the RTL (`make reset-x`) cannot run:
+  Icarus Verilog 13 stops while elaborating rtl/ste_walk.sv (lines 132 to
+  135, variable-indexed part-selects of a packed two-dimensional port),
+  exit 6. `make signoff` runs the same testbench on the synthesized netlist
+  (`make reset-x-gates`), which passes with both bad cases caught.
 - The flow's merged constraints leave `scan_en` free, so repair after the
   clock tree spent itself on `scan_en` paths into scan-enable pins that no
-  sign-off mode times (R14, -140.1 ps before repair).
-- The committed views under views/ are release 1.1's. They are rebuilt from
-  the final `ste1024` database, and sign-off's `rebuilt` check fails until
-  then.
+  sign-off mode times (R14, -140.1 ps before repair, 6,342 hold buffers).
+- The worst setup paths of R14 in func (+82.5 ps) and capture (+54.5 ps)
+  run from the insert unit's original handle register through the free
+  map's 1,024-to-1 probe into the order-store macros' address and observe
+  pins, not through the per-macro copies of the handle.
 - The die area is not yet a goal of the lock. The outline above is the one
   frozen with the netlist.
 - Four mutants survive. Two are in the SRAM wrappers' observe logic, which
@@ -117,8 +140,8 @@ The targets are compared with the measured figures in the following table.
   port select and the insert's write timing, which were run on the unit
   modules and are not part of the repository. No equivalence proof of the
   whole engine against release 1.1's was made.
-- The cell count stands 32% above the planned 50,000 instances (R14), below
-  the locked ceiling.
+- The cell count stands 32% above the planned 50,000 instances, below the
+  locked ceiling.
 - The Liberty models' input arcs hold exactly the chip's 5% derates. A chip
   that derates otherwise must write the models again. No check shows that
   a chip derates the instance and sets no check derate on it.
