@@ -335,9 +335,11 @@ The following rules apply to every model.
 * Each output has two clock-to-output arcs, one with the late arrival and one
   with the early arrival at the sign-off load, kept apart by the conditions
   ``clk`` and ``!clk``. With no case analysis on ``clk``, a timer takes both,
-  so setup reads the late arc and hold the early one. Data inputs carry the
-  slew of a ``BUFx2_ASAP7_75t_L`` on late paths and an ideal edge on early
-  paths.
+  so setup reads the late arc and hold the early one. The setup and hold
+  arcs of the data inputs were timed with a ``BUFx2_ASAP7_75t_L`` driving
+  each pin's own net inside the block, as in the block's sign-off, and that
+  driver's delay into the pin's capacitance, lumped, was then taken out of
+  them, since the chip counts its own driver into that capacitance.
 * The chip times the block's instance with sign-off's derates, as it times
   every other cell. They are set for the whole design and are not overridden
   for the instance::

@@ -72,10 +72,13 @@ views-copies: views-inputs
 # write_timing_model counts an input's driving cell into its arcs, so the
 # models come from copies of the func SDC and its common part with the
 # driving cell left on the clock ports alone. views_timing.tcl takes the
-# clock driver's own delay back out of the written arcs. The driver's slew
-# at each data input is read first, in a session with the func SDC as signed
-# off, and given to the model's session as input transitions. Two sessions
-# for each corner.
+# clock driver's own delay back out of the written arcs. A first session
+# with the func SDC as signed off measures the lumped delay of the driver at
+# each data input and writes the driver command for the data inputs
+# (slews_CORNER.tcl). The model's session applies it, so that the setup and
+# hold arcs hold the driver's real delay into each pin's net, and takes the
+# lumped delay, which the chip adds, back out of them. Two sessions for each
+# corner.
 MODEL_SDC    = $(VIEWS)/model/ste_func.sdc
 MODEL_COMMON = $(VIEWS)/model/ste_common.tcl
 MODEL_SLEWS  = $(VIEWS)/model/slews

@@ -56,41 +56,117 @@ foreach clock [all_clocks] {
 read_spef $spef
 
 # ----------------------------------------------------------------------------
-# Input slews
+# Data input drivers
 # ----------------------------------------------------------------------------
-# The model's arcs are scalar, so they keep whatever edge the session puts
-# on a data input. Late paths take the sign-off driver's edge into each
-# pin's own net and early paths an ideal one, so that the setup and hold
-# arcs bound flat timing of the block.
+# The model's session gives each data input the sign-off driver of the
+# common constraints, so that its setup and hold arcs hold the real edge and
+# the real delay of that driver into the pin's own net, as flat timing of
+# the block has them. The chip adds its own driver's delay into the model
+# pin's lumped capacitance, so that lumped delay is taken back out of the
+# arcs. An ideal edge with the driver's delay added lumped read up to 15 ps
+# later than flat timing at an input whose net runs far to its buffer (R14,
+# tap_tms), which made hold arcs optimistic.
+#
+# This session reads the func SDC as signed off, with that driver on every
+# input, and measures each data input's lumped driver delay, with derates
+# and without them, from the port to its first load. It writes the driver
+# command and the delays for the model's session.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     dict set clock_ports [get_full_name $source] [get_full_name $clock]
   }
 }
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![dict exists $clock_ports $name]} { lappend data_inputs $name }
+}
 
-if {$write eq "slews"} {
-  file mkdir [file dirname $out]
-  set handle [open $out w]
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {[dict exists $clock_ports $name]} continue
-    puts $handle "set_input_transition -min 0 \[get_ports {$name}\]"
-    foreach edge {rise fall} {
-      set slew [get_property $port slew_max_$edge]
-      if {![string is double -strict $slew] || $slew <= 0 || $slew > 1000} {
-        fail "no slew at $name ($edge): $slew"
+# The port's own arrival leaves its driver out, and a lumped load has no
+# wire delay, so a load pin's arrival less the port's is the driver delay.
+# A port that reaches no pin, or a side of one that has no arrival (held by
+# case analysis, or early paths of a reset), is left out; an arc that needs
+# it stops the model.
+proc lumped_driver_delays {ports} {
+  # A slack query runs the timer, which an arrival query alone does not.
+  get_property [get_ports [lindex $ports 0]] slack_max
+  set found {}
+  foreach name $ports {
+    set pin [sta::get_port_pin [get_ports $name]]
+    set load [lindex [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] 0]
+    if {$load eq ""} continue
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set at_load [get_property $load arrival_${side}_$edge]
+        set at_port [get_property $pin arrival_${side}_$edge]
+        if {$at_load in {INF -INF} || $at_port in {INF -INF}} continue
+        foreach value [list $at_load $at_port] {
+          if {![string is double -strict $value] || abs($value) > 1e6} {
+            fail "unparsed arrival '$value' at $name or [get_full_name $load] ($side $edge)"
+          }
+        }
+        set delay [expr {$at_load - $at_port}]
+        if {$delay <= 0 || $delay > 500} { fail "no driver delay at $name ($side $edge): $delay" }
+        dict set found $name $side $edge $delay
       }
-      puts $handle [format "set_input_transition -max -%s %.3f \[get_ports {%s}\]" $edge $slew $name]
     }
   }
+  return $found
+}
+
+if {$write eq "slews"} {
+  set handle [open $root/constraints/ste_common.tcl]
+  set common [read $handle]
   close $handle
-  puts "views_timing: wrote $out"
+  set drivers [regexp -all -inline -line {^set_driving_cell (.*) \[all_inputs\]$} $common]
+  if {[llength $drivers] != 2} { fail "constraints/ste_common.tcl has no single set_driving_cell line on all inputs" }
+  set driver_args [lindex $drivers 1]
+
+  set_delay_calculator lumped_cap
+  set delays {}
+  foreach state {derated underated} {
+    if {$state eq "underated"} { unset_timing_derate }
+    dict set delays $state [lumped_driver_delays $data_inputs]
+  }
+  set_delay_calculator dmp_ceff_elmore
+  set measured [dict size [dict get $delays underated]]
+  if {$measured == 0} { fail "no data input reaches a pin" }
+
+  file mkdir [file dirname $out]
+  set handle [open $out w]
+  puts $handle "set_driving_cell $driver_args \[get_ports {$data_inputs}\]"
+  puts $handle [list set ::data_driver_delays $delays]
+  close $handle
+  puts "views_timing: driver of [llength $data_inputs] data inputs, lumped delays of $measured, written to $out"
   exit 0
 }
 
 if {$write eq "model"} {
   source $::env(STE_SLEWS)
+  if {![info exists ::data_driver_delays]} { fail "$::env(STE_SLEWS) gives no driver delays" }
+  # The driver's arrival queries freeze the reduced nets again.
+  read_spef $spef
+}
+
+# Each check arc of a data input loses the lumped driver delay that the chip
+# adds, on the late edge for setup and the early one for hold. The margins
+# below count the real driver's derate into the arc, and the chip derates
+# its lumped delay as well, so that derate is taken back out too.
+proc data_driver {pin check table} {
+  set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+  set side [expr {$check eq "setup" ? "max" : "min"}]
+  foreach state {derated underated} {
+    if {![dict exists $::data_driver_delays $state $pin $side $edge]} {
+      fail "no $state lumped driver delay at $pin ($side $edge)"
+    }
+    set d($state) [dict get $::data_driver_delays $state $pin $side $edge]
+  }
+  set derate [expr {abs($d(derated) - $d(underated))}]
+  if {$check eq "setup"} {
+    return [expr {-$d(underated) - $derate}]
+  }
+  return [expr {$d(underated) - $derate}]
 }
 
 # ----------------------------------------------------------------------------
@@ -427,12 +503,14 @@ proc edited_groups {lines pin capacitance} {
     {^setup_(rising|falling)$} {
       set edge [string map {rising rise falling fall} [lindex $match 1]]
       incr ::derated_arcs
-      return [moved_group $lines {expr {[dict get $delays $edge] + [check_derate $pin setup $table $clock $edge]}}]
+      return [moved_group $lines {expr {[dict get $delays $edge] + [check_derate $pin setup $table $clock $edge] \
+                                          + [data_driver $pin setup $table]}}]
     }
     {^hold_(rising|falling)$} {
       set edge [string map {rising rise falling fall} [lindex $match 1]]
       incr ::derated_arcs
-      return [moved_group $lines {expr {[check_derate $pin hold $table $clock $edge] - [dict get $delays $edge]}}]
+      return [moved_group $lines {expr {[check_derate $pin hold $table $clock $edge] - [dict get $delays $edge] \
+                                          + [data_driver $pin hold $table]}}]
     }
     {^(min|max)_clock_tree_path$} {
       if {$sense ni {positive_unate negative_unate}} { fail "clock tree arc of $pin with sense '$sense'" }
