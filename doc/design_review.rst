@@ -222,15 +222,18 @@ following table.
 
 The plan of release 2.0, which builds the same RTL at 1,024 ticks with twelve
 macros as level ``ste1024`` (Goosefish-STE specification, section 11), was
-reviewed by a reader who had no part in it, hunting faults at limits, mode
-changes and budgets that appear in the move from 768 ticks and ten macros.
-Each case was checked against the files that it names. The findings are
-listed in the following table. Their covers are those of release 2.0. At
-commit 6e1e50b the bench covers of D1 and D3 passed, the placement of D4
-reached +121.5 ps (run R14) and the floorplan and bump checks of D5 passed
-on runs R13 and R14 before routing. The covers on the routed layout (D2,
-the routed part of D4 and the final database check of D5) have not run
-yet.
+reviewed for faults at limits, mode changes and budgets that appear in the
+move from 768 ticks and ten macros. Each case was checked against the files
+that it names. The findings are listed in the following table. Their covers
+are those of release 2.0. At commit 6e1e50b the bench covers of D1 and D3
+passed, the placement of D4 reached +121.5 ps (run R14) and the floorplan
+and bump checks of D5 passed on runs R13 and R14 before routing. In the
+``make signoff`` of run R14 the covers on the routed layout ran and passed:
+the SVF replay of all 12 macros, its fault case with exactly the two
+planted macros failing, and the capture check on 12 wrappers (D2);
+``equiv`` (D3); a worst routed setup slack of +82.6 ps in ``func`` at SS
+(D4); the final database check and both bump checks (D5). The release run
+of 2.0 has not been made.
 
 .. list-table::
    :header-rows: 1

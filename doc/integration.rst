@@ -178,8 +178,9 @@ leakage of one copy is summed from the instance table of sign-off's power
 analysis at the typical corner. The macro part rests on the typical-only SRAM
 view, so it is an estimate, and sixteen copies draw sixteen times it.
 
-In run R14 no SLVT cell was used, and sign-off's power analysis gave 1.64 mW
-of leakage for one copy at the typical corner.
+In run R14, 233 of the 69,796 cells of the routed database were SLVT
+(0.33%), and sign-off's power analysis gave 1.64 mW of leakage for one copy
+at the typical corner.
 
 4. Clocks and resets
 ====================

@@ -159,6 +159,11 @@ shifted through every chain checks this before the other patterns. The chains
 of a build, with their cells in shift order, their lockup latches and their
 inversion, are written to its STIL file (section 2.8).
 
+In run R14 the twelve chains held 6,650 flip-flops: ten chains of 554 and two
+of 555, whose odd length leaves a bit inverted. Chain 1 crosses from
+``mbist_clk`` and chain 9 from ``pclk_tree`` to ``clk``, each through one
+lockup latch.
+
 2.5 Unknown values in capture
 -----------------------------
 
@@ -500,4 +505,5 @@ STIL file matches the netlist            ``make scan-replay``            every s
 
 The testbench runs the same MBIST protocol at the ports (``test=mbist`` and
 ``test=mbist_fault``), on the RTL and in sign-off's gate-level simulation.
-None of these checks has been run on release 2.0 yet.
+Every check of the table passed on the final netlist of run R14, in its
+``make signoff``; the release run of 2.0 has not been made.

@@ -48,7 +48,7 @@ The targets are compared with the measured figures in the following table.
 | Outline | 2:1, 52% of the first netlist with scan | 113.94 x 227.88 um (25,965 um2), 52.0% for R13's netlist, 52.8% for R14's | flow/floorplan.py |
 | Setup slack at placement | +100 ps before detailed routing | +121.5 ps (all modes merged in the flow SDC, slow corner, derated) | R14, 3_ste_placed_timing.rpt |
 | Scan chains | 12, lengths within 1% | 554 and 555 flops (0.18%), 2 lockup latches; all 12 shifted through | R14, final-check and `make scan-sim` |
-| SLVT share | at most 25% of cells | 0 | R14, final-check |
+| SLVT share | at most 25% of cells | 233 of 69,796 cells (0.33%) in the routed database | R14, final-check |
 | Utilization of the routed core | none | 55.2% (cells and macros over the core) | R14, `signoff` placement |
 | Setup and hold slack, four modes, SS, TT and FF | not negative | setup +54.5 ps (capture, SS), hold +11.1 ps (shift and capture, FF) | R14, `signoff` slack |
 | Static IR drop | 2.4% a rail | VDD 1.61%, VSS 1.32%, MBIST workload (58.73 mW, above the cascade's 57.52 mW) | R14, `signoff` ir and `make power-compare` |
