@@ -385,7 +385,7 @@ The following rules apply to every model.
   few picoseconds worse than the block alone. The worst functional setup
   slack in run R14 was +82.5 ps at the slow corner.
 
-Models written by the flow of commit 6e1e50b from the final database of run
+Models written by the flow of commit f7e46b5 from the final database of run
 R14, with the parasitics of that run's sign-off, compare with flat timing of
 the block as given in the following table. Each range runs from the highest
 to the lowest difference of model slack less flat slack over all compared
@@ -395,35 +395,21 @@ ports, so a positive figure is optimistic, and 0.0 stands for less than
 ======  =====  ===================  ======================
 Corner  Check  With derates (ps)    Without derates (ps)
 ======  =====  ===================  ======================
-SS      setup  0.0 to -17.3         0.0 to -38.0
-SS      hold   +2.9 to -5.9         0.0 to -24.3
-TT      setup  0.0 to -14.0         0.0 to -28.8
-TT      hold   +6.7 to -3.6         +0.7 to -17.2
-FF      setup  0.0 to -11.1         0.0 to -24.3
-FF      hold   +6.5 to -2.2         +1.5 to -13.3
+SS      setup  0.0 to -0.1          0.0 to -36.8
+SS      hold   +0.4 to 0.0          0.0 to -20.6
+TT      setup  0.0                  0.0 to -26.2
+TT      hold   +0.2 to 0.0          0.0 to -15.1
+FF      setup  0.0                  0.0 to -20.3
+FF      hold   +0.2 to 0.0          0.0 to -12.0
 ======  =====  ===================  ======================
 
-``make check-liberty-model`` fails on these models. It allows 1 ps of
-optimism, and the hold arcs of two inputs exceed it:
-
-=================  ======  ===================  ======================
-Input              Corner  With derates (ps)    Without derates (ps)
-=================  ======  ===================  ======================
-``tap_tms``        SS      +2.9                 -5.2
-``tap_tms``        TT      +6.7                 +0.7
-``tap_tms``        FF      +6.5                 +1.5
-``gw_order_valid`` TT      +2.1                 -11.3
-``gw_order_valid`` FF      +2.8                 -8.0
-=================  ======  ===================  ======================
-
-The setup arc of ``tap_tms`` is pessimistic by 17.3 ps at SS and 14.0 ps at
-TT with derates, beyond the check's 12 ps bound. Until the models are
-written without this optimism, the chip meets hold at the instance's
-``tap_tms`` pin with at least 7 ps and at its ``gw_order_valid`` pin with at
-least 3 ps of slack at every corner, as read by ``report_checks -to`` those
-pins with the models. These margins cover the largest figures of the table
-above. No check of the repository applies them, so they rest on the table
-alone.
+``make check-liberty-model`` passes on these models at SS, TT and FF, and
+its two bad cases are caught. The models of the same database written by
+the flow of commit 6e1e50b, whose data inputs had an ideal early edge and a
+lumped driver added at the chip, were optimistic by up to 6.7 ps at the
+hold arc of ``tap_tms`` and 2.8 ps at that of ``gw_order_valid``, and 17.3 ps
+pessimistic at the setup arc of ``tap_tms``. The committed views are the new
+ones.
 
 6. Test integration of sixteen copies
 =====================================

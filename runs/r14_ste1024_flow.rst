@@ -211,9 +211,40 @@ The own checks gave:
   ``gw_order_valid`` at 17.8 ps derated and 38.4 ps underated, with the
   reference arrival at the port moving from 164.4 to 173.0 ps, so the arc
   took 12.0 ps of derate less the driver's 1.0 ps; flat timing lost 21.1 ps
-  between the same two states. The cause of the difference is not found.
+  between the same two states.
 - ``make run-report`` stopped at picture-ir, which still named release
   1.x's bump list and die (fixed in commit 61089a7, whose maps are below).
+
+Liberty models written again
+============================
+
+The path reports of ``tap_tms`` at FF gave the cause. Flat timing, with the
+sign-off driver at the port, reads the driver's delay into the pin's net at
+35.7 ps and the input buffer's at 23.3 ps. The model's session had no driver
+on data inputs and an ideal early edge, and read 47.1 ps from the pin
+through the input buffer; the wrapper then adds the driver's lumped delay
+into the pin capacitance, 20.9 ps. Pin to buffer output thus read 68.0 ps
+through the model and 59.0 ps flat, so the hold arc was optimistic and the
+setup arc pessimistic by about that much, the more the longer the net from
+the pin to its buffer.
+
+Commit f7e46b5 gives the data inputs the sign-off driver in the model's
+session and takes the driver's lumped delay, and the derate that the chip
+puts on it, back out of each setup and hold arc; the first session measures
+those lumped delays. ``make views`` and ``make check-liberty-model
+check-liberty-model-bad`` on R14's database then gave::
+
+    check_liberty_model: PASS SS, 501 ports in 10 groups within +1/-12 ps derated and +1 ps underated
+    check_liberty_model: PASS TT, 501 ports in 10 groups within +1/-12 ps derated and +1 ps underated
+    check_liberty_model: PASS FF, 501 ports in 10 groups within +1/-12 ps derated and +1 ps underated
+    check-liberty-model-bad: the faster gw_ack_valid arc was caught, derated and underated
+    check-liberty-model-bad: the shorter gw_ack_ready setup arc was caught, derated
+
+With derates, the models now read from +0.4 to -0.1 ps against flat timing
+at every compared port (integration notes, section 5.3). The LEF and the
+four SDCs came out equal to those of the first ``make views`` but for their
+header line. The new views are committed, and ``signoff run --only
+rebuilt`` passed 8 of 8 items with them.
 
 .. image:: pictures/r14_routed.png
 

@@ -1,4 +1,4 @@
-# ste_capture.sdc by flow/views.mk from constraints/ste_capture.sdc on build/flow/results/asap7/ste/eco/6_final.odb of commit 6e1e50b30e5c, slow corner
+# ste_capture.sdc by flow/views.mk from constraints/ste_capture.sdc on build/flow/results/asap7/ste/eco/6_final.odb of commit f7e46b5c677c, slow corner
 ###############################################################################
 # Created by write_sdc
 ###############################################################################

@@ -54,7 +54,7 @@ The targets are compared with the measured figures in the following table.
 | Static IR drop | 2.4% a rail | VDD 1.61%, VSS 1.32%, MBIST workload (58.73 mW, above the cascade's 57.52 mW) | R14, `signoff` ir and `make power-compare` |
 | DRC and LVS | clean | 0 violations; 0 shorts, 0 opens | R14, `signoff` drc and lvs |
 | Macro observability in test | below 1% | 0.26% of cells reach only macro inputs, 0% are fed only by macro outputs | R14, `make macro-cones` |
-| Liberty models against flat timing | no arc optimistic | optimistic by up to 6.7 ps (hold of `tap_tms`, TT, derated) | R14, `make check-liberty-model` (fails) |
+| Liberty models against flat timing | no arc optimistic | within +0.4 ps with derates at SS, TT and FF (limit +1 ps); models of commit 6e1e50b's flow were 6.7 ps optimistic | R14's database, `make check-liberty-model` at f7e46b5 |
 | Sign-off of the routed layout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 29 checks passed, `record` failed (no `ste1024` row in runs/signoff.csv), `rebuilt` open with release 1.1's views; `rebuilt` passed once R14's views were committed (567fe0a) | R14, `signoff run signoff/ste1024.toml` |
 
 ### Closed
@@ -87,12 +87,20 @@ The targets are compared with the measured figures in the following table.
   repair, and every check of sign-off on the layout passed (timing in all
   four modes at three corners, clocks, electrical, DRC, LVS, IR drop, power,
   equivalence, gate simulation of the final netlist, the project faults).
-  The own checks passed on it but for the two below: scan shift through all
-  12 chains, the scan capture check on all 12 macros, the STIL replay, the
-  SVF replay on the final netlist with its fault and wrong-code cases, the
-  bump check, the macro observability check and the final database check.
-- The views of R14's final database are committed under views/ (commit
-  567fe0a), and sign-off's `rebuilt` passes with them.
+  Of the own checks, these passed on it: scan shift through all 12 chains,
+  the scan capture check on all 12 macros, the STIL replay, the SVF replay
+  on the final netlist with its fault and wrong-code cases, the bump check,
+  the macro observability check and the final database check. The RTL
+  reset simulation could not run (see Open), and the Liberty check failed
+  on the models of that run's flow (fixed, see the next items).
+- The views of R14's final database are committed under views/, written by
+  the flow of commit f7e46b5, and sign-off's `rebuilt` passes with them.
+- Liberty models whose data inputs are timed with the sign-off driver, with
+  its lumped delay taken back out of the setup and hold arcs (commit
+  f7e46b5). `make check-liberty-model` passes at SS, TT and FF on R14's
+  database, within +0.4 ps with derates, and its bad cases are caught. The
+  models of commit 6e1e50b's flow, with an ideal early edge at the data
+  inputs, were up to 6.7 ps optimistic at the hold arc of `tap_tms`.
 - Flow stages kept by a sha1 of their inputs, so that a new checkout does
   not rebuild a layout whose inputs did not change.
 
@@ -104,15 +112,6 @@ The targets are compared with the measured figures in the following table.
   `signoff run signoff/ste1024.toml --release`, has not been made. It takes
   about four hours on seven cores. Sign-off's `record` check fails until
   that run writes the `ste1024` rows of runs/signoff.csv.
-- `make check-liberty-model` fails on R14's models at all three corners. The
-  hold arcs of `tap_tms` are optimistic by 2.9 ps (SS), 6.7 ps (TT) and
-  6.5 ps (FF) with the chip's derates, and by 1.5 ps at FF without them;
-  the hold arc of `gw_order_valid` by 2.1 ps (TT) and 2.8 ps (FF) with
-  derates. The setup arc of `tap_tms` is pessimistic by 17.3 ps (SS) and
-  14.0 ps (TT), beyond the 12 ps bound. Every other port is within the
-  limits. The cause in the model writer is not found; the integration notes
-  (section 5.3) give the margins that an integrator adds meanwhile. Release
-  1.1's models came within 0.05 ps on release 1.1's layout.
 - The four-state reset simulation on the RTL (`make reset-x`) cannot run:
   Icarus Verilog 13 stops while elaborating rtl/ste_walk.sv (lines 132 to
   135, variable-indexed part-selects of a packed two-dimensional port),
