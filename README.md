@@ -111,7 +111,11 @@ The targets are compared with the measured figures in the following table.
   in a clean checkout with build/ linked to an empty folder, followed by
   `signoff run signoff/ste1024.toml --release`, has not been made. It takes
   about four hours on seven cores. Sign-off's `record` check fails until
-  that run writes the `ste1024` rows of runs/signoff.csv.
+  that run writes the `ste1024` rows of runs/signoff.csv. Run R15, a clean
+  clone of commit 567fe0a at the same seven threads, repeated R14's final
+  and ECO databases bit for bit and rebuilt the views committed then, so
+  the release run is expected to rebuild the committed views
+  (runs/r15_clean_clone.rst).
 - The four-state reset simulation on the RTL (`make reset-x`) cannot run:
   Icarus Verilog 13 stops while elaborating rtl/ste_walk.sv (lines 132 to
   135, variable-indexed part-selects of a packed two-dimensional port),
@@ -163,8 +167,8 @@ This runs the model's tests, `signoff run signoff/ste1024.toml --only
 lock,design,bench,coverage,mutants`, the flow of `ste1024` through global
 placement with scan stitching, the constraint, macro and supply checks, the
 database check of floorplan, pins and chains, and `signoff run --early` on
-the placed database. CI runs it through .ci/run, which passed on commit 1c24672 in
-31 minutes with run R14 sharing the machine.
+the placed database. CI runs it through .ci/run, which passed on commit 6a18998 in 18 minutes
+with run R15 sharing the machine.
 
 ## Sign-off, views and release
 
