@@ -33,6 +33,8 @@ differed in its bytes while its log gave the same figures line for line.
 Sign-off of the clone, with views written in it, gave ``rebuilt`` 8 of 8
 (the views committed at 567fe0a were written again byte for byte), and
 placement, size, structure, grid, design, crossings, equiv, bench, macros,
-coverage, lvs, parasitics, electrical, corners and slack passed by the time
-the run was stopped at about 02:15 UTC, when the working session ended. Its
-remaining checks and own checks were not read.
+coverage, lvs, parasitics, electrical, corners, slack, gatesim, exceptions,
+constrained, clocks, sdc, drc, power, mutants, routing, ir, rtl and goals
+passed (levels not applicable). The run was stopped at 02:10 UTC, when the
+working session ended, while sign-off's project faults ran, so faults and
+record have no verdict and its own checks were not read.
