@@ -47,7 +47,7 @@ UNITS = [
     ("u_elect, u_elect_skid",    r"u_engine\.u_elect(_skid)?\.",               0x8c564b),
     ("order, ack, print skids",  r"u_engine\.u_(order|ack|print)_skid\.",      0xe377c2),
     ("SRAM wrappers",            r"u_engine\.u_(order_store|buy_table|sell_table)\[", 0xbcbd22),
-    ("u_apb, resets, pclk mux",  r"u_(apb|apb_reset|core_reset|pclk_mux)\.",   0x7f7f7f),
+    ("u_apb, resets, pclk mux",  r"u_(apb|apb_reset|apb_reset_core|core_reset|pclk_mux)\.", 0x7f7f7f),
     ("u_tap",                    r"u_tap\.",                                   0x393b79),
     ("u_mbist",                  r"u_mbist(_gate)?\.",                         0xad494a),
 ]

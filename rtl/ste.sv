@@ -52,6 +52,8 @@ module ste #(
   logic              core_reset;
   logic              apb_reset_n_sync;
   logic              apb_reset;
+  logic              apb_reset_n_core;
+  logic              apb_held;
   logic              functional_reset;
   logic              pclk_tree;
   logic              test_mode;
@@ -117,6 +119,16 @@ module ste #(
   );
 
   assign apb_reset = ~apb_reset_n_sync;
+
+  // presetn also enters a synchronizer of clk, so that the core performs no register access while the
+  // bridge is being reset, and a request left over from before it is never taken.
+  ste_sync u_apb_reset_core (
+    .clk (clk),
+    .d   (presetn),
+    .q   (apb_reset_n_core)
+  );
+
+  assign apb_held = ~apb_reset_n_core;
 
   // ==========================================================================
   // Test access and MBIST
@@ -190,6 +202,7 @@ module ste #(
     .pslverr             (apb_pslverr),
     .clk                 (clk),
     .reset               (functional_reset),
+    .bridge_reset        (apb_held),
     .window_base         (window_base),
     .window_base_write   (window_base_write),
     .band_ticks          (band_ticks),

@@ -20,6 +20,7 @@ module ste_apb #(
   // core side
   input  logic        clk,
   input  logic        reset,
+  input  logic        bridge_reset,
   output logic [31:0] window_base,
   output logic        window_base_write,
   output logic [15:0] band_ticks,
@@ -116,6 +117,7 @@ module ste_apb #(
   // ==========================================================================
 
   logic        request_sync;
+  logic        reset_late;
   logic        perform;
   logic [9:0]  word;
   logic        aligned;
@@ -131,7 +133,16 @@ module ste_apb #(
     .q   (request_sync)
   );
 
-  assign perform      = request_sync & ~acknowledge & ~reset;
+  // No access is performed while the bridge is in reset or for one cycle after the core's reset ends.
+  // bridge_reset comes from presetn through a synchronizer as long as the core's own, and reset_late adds
+  // the stage by which a core reset ending as presetn falls is sure to overlap it. With presetn falling no
+  // later than rst_n rises, each at its minimum length, the request that the bridge held before its reset
+  // is cleared and its synchronized copy is low before bridge_reset ends.
+  always_ff @(posedge clk) begin
+    reset_late <= reset;
+  end
+
+  assign perform      = request_sync & ~acknowledge & ~reset & ~reset_late & ~bridge_reset;
   assign word         = request_address[11:2];
   assign aligned      = (request_address[1:0] == 2'b00);
   assign base_allowed = status_buy_empty & status_sell_empty;

@@ -128,7 +128,8 @@ module ste_cascade (
 
   // quiet time
   assign reload = busy | elect_accepted;
-  assign close  = cascade_open & !halted & !reload & (quiet_timer == '0);
+  // A limit reached in the cycle that the quiet time ends halts the cascade, which then stays open.
+  assign close  = cascade_open & !halted & !band_hit & !count_hit & !reload & (quiet_timer == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -95,20 +95,22 @@ module ste_tap #(
   // instruction register
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_shift    <= 4'b0001;
-      instruction <= IR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= 4'b0001;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
+      ir_shift <= 4'b0001;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
 
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+  // IEEE 1149.1 latches the instruction on the falling tck edge in Update-IR and Test-Logic-Reset.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -124,17 +126,25 @@ module ste_tap #(
   );
 
   // Done is reported from its own hold flop, loaded with the pass and fail bits, so a capture never
-  // shows done a cycle before the bits that it qualifies.
+  // shows done a cycle before the bits that it qualifies. The bits are loaded once, at the tck edge at
+  // which the synchronized done rises, and held while it stays high: a reset or a start clears done,
+  // pass and fail in the core together, and the synchronized done stays high for up to two tck edges
+  // after it. Done is taken only with a pass or fail bit for every macro, so a reset that clears the
+  // bits before that edge leaves the status at zero until the synchronized done falls.
+  logic status_complete;
+
+  assign status_complete = &(mbist_pass | mbist_fail);
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       status_hold <= '0;
       done_hold   <= 1'b0;
-    end else if (status_sync[1]) begin
-      status_hold <= {mbist_fail, mbist_pass};
-      done_hold   <= 1'b1;
-    end else begin
+    end else if (!status_sync[1]) begin
       status_hold <= '0;
       done_hold   <= 1'b0;
+    end else if (!done_hold) begin
+      status_hold <= status_complete ? {mbist_fail, mbist_pass} : '0;
+      done_hold   <= status_complete;
     end
   end
 
@@ -194,8 +204,10 @@ module ste_tap #(
   end
 
   // test mode and MBIST request
-  // Only trst_n clears these, so a pass through Test-Logic-Reset by TMS leaves a running test alone.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Loaded on the falling tck edge in Update-DR, as IEEE 1149.1 updates a data register's parallel
+  // output. Only trst_n clears these, so a pass through Test-Logic-Reset by TMS leaves a running test
+  // alone.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode        <= 1'b0;
       mbist_request    <= 1'b0;

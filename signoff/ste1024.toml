@@ -93,7 +93,7 @@ reason = "register access request and acknowledge, the core-held flag, the MBIST
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_data"]
-reason = "address, direction and write data are held from the request until its acknowledge, and the core loads them when the synchronized request arrives"
+reason = "address, direction and write data are written only with a new request and held from it until its acknowledge, and the core loads them when the synchronized request arrives; the core takes no request while the synchronized presetn is low or in the cycle after its own reset, so a request and data left from before a bridge reset are never performed"
 
 [[crossing]]
 scheme = "qualified"
@@ -103,18 +103,18 @@ reason = "read data and error are held until the synchronized acknowledge loads 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.pass", "u_mbist.fail"]
-reason = "the pass and fail bits are final before done rises, and the TAP loads them when the synchronized done arrives"
+reason = "the pass and fail bits are final before done rises and change only together with done, at a reset or a start; the TAP loads them once, at the tck edge at which the synchronized done rises, holds them while it stays high, and takes done only with a pass or fail bit for every macro"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.mbist_solid_only"]
-reason = "the background select is written before the MBIST request and held while the run lasts"
+reason = "the background select is written at the same falling tck edge as the MBIST request, and the core reads it only at a start, two clk edges after the synchronized request rises, and holds its copy while the run lasts"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func", "mbist"]
-reason = "each reset pin enters a two-stage synchronizer whose output is the synchronous reset of its domain"
+reason = "each reset pin enters a two-stage synchronizer whose output is the synchronous reset of its domain, and presetn enters a second one of clk whose output holds off the core's register accesses"
 
 [[crossing]]
 scheme = "other"
