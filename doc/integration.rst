@@ -226,7 +226,8 @@ Reset        Minimum low time      Clock that must run           Synchronizer
 ``rst_n``    4 ``clk`` cycles      ``clk``                       two stages on clk
              (4.82 ns)
 ``presetn``  4 ``pclk`` cycles     ``pclk`` (``clk`` in scan     two stages on the
-             (40 ns)               shift and capture)            pclk tree
+             (40 ns)               shift and capture)            pclk tree, two on
+                                                                 clk
 ``trst_n``   1 ``tck`` cycle       none, asynchronous            none
              (40 ns)
 ===========  ====================  ============================  ==================
@@ -237,6 +238,7 @@ The chip must observe the following rules.
 
 * ``clk`` must run while ``rst_n`` is low and ``pclk`` while ``presetn`` is
   low, because both resets act synchronously after their synchronizers.
+* ``pclk`` can stop while no APB transfer is in progress.
 * ``trst_n`` must be asserted at power-up, and can be held low in mission mode.
   Only ``trst_n`` clears ``SCAN_MODE`` and the MBIST request, and a
   ``SCAN_MODE`` left set would feed the APB logic from ``clk`` and replace the
@@ -301,8 +303,8 @@ The block assumes the following of its two neighbours.
   specification, section 3, defines a transfer. Ready outputs are low during
   a reset and for the whole of an MBIST run, about 6.2 us.
 * The matcher's round trip, from an accepted election to the print that it
-  causes arriving at the block, is shorter than ``QUIET_CYCLES`` (64 ``clk``
-  cycles after reset). Otherwise a cascade closes between round trips, and its
+  causes arriving at the block, is at least four cycles shorter than
+  ``QUIET_CYCLES`` (64 ``clk`` cycles after reset). Otherwise a cascade closes between round trips, and its
   band reference and count start again (Goosefish-STE specification,
   section 5.4).
 * MBIST is started only while the gateway and the matcher are idle or in test,

@@ -44,6 +44,8 @@ Clock      Frequency    Period      Logic
 ``tck``    25 MHz       40 ns       TAP controller and its data registers
 =========  ===========  ==========  ==============================================
 
+``pclk`` and ``tck`` can run at any frequency up to these.
+
 2.2 Resets
 ----------
 
@@ -71,9 +73,10 @@ Reset        Minimum low time    Effect of this reset alone
 ===========  ==================  ===================================================
 
 A reset acts at the third rising ``clk`` (or ``pclk``) edge after its pin
-falls, because the synchronizer's two stages come first. Transfers accepted on
-the gateway and matcher ports before that edge are discarded by the reset,
-without an acknowledgment or election. From the edge at which the reset acts
+falls, because the synchronizer's two stages come first. Orders and prints
+transferred up to and including that edge are discarded by the reset, without
+an acknowledgment or election, and an acknowledgment or election transferred
+at that edge has been delivered. From the edge at which the reset acts
 until the synchronizer has passed the pin's rise, every
 ready and valid output of that domain is low, so no port accepts a transfer
 while the logic behind it is in reset. A transfer can be accepted in the first
@@ -81,6 +84,12 @@ cycle in which a ready output is high again.
 
 The resets can be asserted in any combination and any order. Asserted
 together, each has the effect listed above.
+
+``presetn`` also passes through a synchronizer of ``clk``, and the core takes
+no register access while its output is low or in the first cycle after a core
+reset. When ``presetn`` falls no later than ``rst_n`` rises, each low for at
+least its minimum time, every register therefore holds its reset value once
+both have ended, whatever state the bridge held before.
 
 2.3 Crossings during a reset
 ----------------------------
@@ -97,9 +106,11 @@ Case                                  Outcome
                                       after the reset, on the reset registers. A read returns
                                       the value before or after the reset. The order is free,
                                       and a transfer is never lost or performed twice.
-``presetn`` during an APB transfer    The transfer is abandoned. A write that the core has
-                                      already taken stays. The bridge accepts the next transfer
-                                      only after the core has dropped its acknowledge.
+``presetn`` during an APB transfer    The transfer is abandoned. A write that the core took
+                                      before ``presetn`` reached it through the synchronizer
+                                      stays, and the core takes no other. The bridge accepts
+                                      the next transfer only after the core has dropped its
+                                      acknowledge.
 ``trst_n`` during MBIST               The run finishes. ``trst_n`` clears the request, which
                                       starts nothing, and status stays readable after it.
 ``rst_n`` during MBIST                The run stops, the pass and fail bits clear, and no run
@@ -296,7 +307,8 @@ further inserts.
 A buy stop at price ``s`` is crossed by a print at or above ``s``, and a sell
 stop by a print at or below ``s``. Each side keeps a watermark: the highest
 print for buy and the lowest for sell while crossed levels of that side are
-pending, and the last print once none is pending. Before any print after
+pending, and the last print once none is pending, also while the block is
+halted. Before any print after
 ``rst_n`` the buy watermark is level -1 and the sell watermark is level W, so
 nothing is crossed.
 
@@ -337,11 +349,16 @@ previous level within four cycles.
 5.5 Cascades and halts
 ----------------------
 
-A cascade opens with the first print that crosses a level while no cascade is
-open. Its reference is that print's price, and its count starts at zero. It
-stays open while any crossed level is pending or being walked, or an election
-waits to be accepted, and for ``QUIET_CYCLES`` cycles after the last of these
-and after the last accepted election or crossing print. Then it closes.
+A cascade opens with the first print that crosses an occupied level (one
+holding a live or cancelled stop) while no cascade is open. Its reference is
+that print's price, and its count starts at zero. It stays open while any
+crossed level is pending or being walked, or an election waits to be accepted,
+and for ``QUIET_CYCLES`` cycles after the last of these and after the last
+accepted election or print that crosses an occupied level. Then it closes.
+Counted at the ports from the last accepted election, with nothing else
+pending, a print transferred up to ``QUIET_CYCLES`` - 4 cycles later is
+compared in the open cascade, and one that crosses a level up to
+``QUIET_CYCLES`` - 3 cycles later keeps it open.
 
 The block halts when either limit is reached:
 
@@ -355,7 +372,8 @@ the level back to its table, and ``mt_halt`` rises. Elections built before the
 halt are still delivered, so a count halt delivers exactly ``ELECT_LIMIT``
 elections in the cascade. While halted, prints, inserts, cancels and reclaim
 run, and new crossings are only recorded. A halted cascade does not close by
-quiet time. ``STATUS`` records the cause of the halt. Both cause bits are set
+quiet time, and a limit reached in the cycle in which the quiet time ends
+halts the cascade, which stays open. ``STATUS`` records the cause of the halt. Both cause bits are set
 only when both limits are reached in the same ``clk`` cycle, and a limit
 reached later in the halt is not recorded.
 
@@ -648,8 +666,9 @@ Code   Instruction       Bits   Data register
 0xF    ``BYPASS``        1      captures 0
 =====  ================  =====  ======================================================
 
-``SCAN_MODE`` and ``MBIST_RUN`` update on Update-DR and capture their current
-value. Only ``trst_n`` clears them. Test-Logic-Reset reached through
+``SCAN_MODE`` and ``MBIST_RUN`` update on the falling ``tck`` edge in
+Update-DR and capture their current value. The instruction register updates on
+the falling edge in Update-IR and Test-Logic-Reset. Only ``trst_n`` clears them. Test-Logic-Reset reached through
 ``tap_tms`` resets the instruction register alone. ``SCAN_MODE`` must be set before a scan test and held during it.
 
 7.2 MBIST
@@ -731,14 +750,20 @@ End of the run, for up to two ``tck``    0       0       all 0
 cycles
 Done, until the next start or ``rst_n``  0       1       one pass or fail bit per macro,
                                                          complementary
+Up to two ``tck`` cycles after a start   0 or 1  0 or 1  as in the done phase while done
+or ``rst_n`` ends the done phase                         reads 1, else all 0
 =======================================  ======  ======  ==================================
 
 Before done, the pass and fail fields read 0 and carry no result. Busy falls
 up to two ``tck`` cycles before done rises, so a capture can show neither, and
-a run's status is final only when done reads 1. A capture of
+a run's status is final only when done reads 1. The TAP loads the pass and
+fail bits once, when the synchronized done rises, and reports done only with a
+pass or fail bit for every macro, so a capture never shows done without its
+bits. A capture of
 ``MBIST_STATUS`` needs an instruction scan after the Update-DR of
 ``MBIST_RUN``, which lasts longer than the synchronizers, so the first capture
-after a start already shows the new run as busy.
+after a start already shows the new run as busy, or as done with ``tck``
+below 2 MHz.
 
 7.3 Scan
 --------

@@ -180,8 +180,9 @@ Each side keeps a watermark and a swept cursor. A print raises the buy
 watermark and lowers the sell watermark. The levels between the swept cursor
 and the watermark are the crossed levels of that side. When no crossed level
 of a side is pending, its watermark and cursor are set to the last print, so
-a fall after a rise leaves no stale high mark (review finding R6). Both are
-kept during a halt.
+a fall after a rise leaves no stale high mark (review finding R6). During a
+halt, a side with crossed levels pending keeps both, and a side with none
+follows the last print.
 
 A print level runs from the sentinel -1, below the window, to the sentinel
 ``WINDOW_TICKS``, above it. These ``WINDOW_TICKS`` + 2 values do not fit an
@@ -233,10 +234,12 @@ no room for the reads in flight. Prints are never back-pressured.
 5.4 Cascades and halts
 ----------------------
 
-A cascade starts with the first print that crosses a level while none is
-open. It stays open while any crossed level is pending or being walked or an
-election waits, and for a quiet time after the last crossing or accepted
-election. The quiet time is set over APB above the matcher's round trip, so
+A cascade starts with the first print that crosses an occupied level (one
+holding a live or cancelled stop) while none is open. It stays open while any
+crossed level is pending or being walked or an election waits, and for a quiet
+time after the last accepted election or print that crosses an occupied level.
+The quiet time is set over APB at least four cycles above the matcher's round
+trip, so
 the band reference and the count carry across the round trips through the
 matcher (R2). A halt stops the walk after the current entry, writes the rest of
 the level back to its table, and asserts ``mt_halt``. Inserts, cancels and

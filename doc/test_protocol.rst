@@ -66,8 +66,9 @@ Step  Action
 3     Reset by TMS, which leaves the TAP in Run-Test/Idle.
 4     Data scan of 32 bits, which reads ``IDCODE`` as 32'h15E7_0001.
 5     Instruction scan of ``SCAN_MODE`` (0x2).
-6     Data scan of 1 bit with TDI 1. ``SCAN_MODE`` is set at Update-DR, and the
-      ``pclk`` tree is fed from ``clk`` from then on.
+6     Data scan of 1 bit with TDI 1. ``SCAN_MODE`` is set at the falling
+      ``tck`` edge in Update-DR, and the ``pclk`` tree is fed from ``clk`` from
+      then on.
 7     Data scan of 1 bit with TDI 1, which reads back 1.
 8     Stop ``tck`` low with ``tap_tms`` low. The TAP stays in Run-Test/Idle and
       holds ``SCAN_MODE`` for the whole test.
@@ -341,7 +342,8 @@ Step  Action
 2     Reset by TMS, which leaves the TAP in Run-Test/Idle.
 3     Instruction scan of ``MBIST_RUN`` (0x3).
 4     Data scan of 2 bits with TDI 1 then 0. Bit 0 is the run request and bit
-      1 selects the solid background only. The request rises at Update-DR.
+      1 selects the solid background only. The request rises at the falling
+      ``tck`` edge in Update-DR.
 5     Instruction scan of ``MBIST_STATUS`` (0x4).
 ====  ==========================================================================
 
