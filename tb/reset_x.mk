@@ -15,6 +15,8 @@ RESET_X_FLAG := $(if $(filter gates,$(RESET_X_VIEW)),--gates)
 
 reset-x:
 	$(RESET_X_RUN) $(RESET_X_FLAG) $(RESET_X_OUT)/$(RESET_X_VIEW)_idle
+	$(RESET_X_RUN) $(RESET_X_FLAG) $(RESET_X_OUT)/$(RESET_X_VIEW)_stale_write \
+	  $(RESET_X_ROOT)/tb/reset_x/reset_x_stale_write.args
 
 # Every bad case must fail, and an empty list fails too.
 reset-x-bad:

@@ -2586,13 +2586,117 @@ module ste_tb;
   // Test: MBIST through the TAP
   // ==========================================================================
 
+  // MBIST_RUN updates on the falling tck edge in Update-DR
+  task automatic mbist_update_edge();
+    logic [3:0] ir;
+    logic [STATUS_BITS-1:0] st;
+    int up0;
+    int fall_cyc;
+    int cycles;
+
+    // update edge to the start, the run then stopped by rst_n
+    if (mbist_request) mbist_write(2'b00);
+    tap_ir(I_MBIST_RUN, ir);
+    up0 = tap_update_cyc;
+    cycles = -1;
+    fork
+      mbist_write(2'b01);
+      begin
+        while (tap_update_cyc == up0) @(negedge clk);
+        @(negedge tck);
+        fall_cyc = cyc;
+        while ((mt_print_ready || gw_order_ready) && cyc - fall_cyc < 100) @(negedge clk);
+        if (!mt_print_ready && !gw_order_ready) cycles = cyc - fall_cyc;
+      end
+    join
+    $display("MBIST start %0d clk cycles after the falling tck edge in Update-DR", cycles);
+    if (cycles < 0) fail("MBIST_RUN written 01: no run started");
+    else if (cycles > 6)
+      fail($sformatf("MBIST started %0d clk cycles after the falling tck edge in Update-DR, expected at most 6", cycles));
+    fork
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      begin
+        while (rst_n) @(negedge clk);
+        while (!rst_n) @(negedge clk);
+        repeat (14) @(negedge clk);
+        mbist_window = 1'b0;
+      end
+    join
+    mbist_write(2'b00);
+
+    // trst_n 8 ns after the update edge, before the next tck rise
+    up0 = tap_update_cyc;
+    fork
+      mbist_write(2'b11);
+      begin
+        while (tap_update_cyc == up0) @(negedge clk);
+        @(negedge tck);
+        #8;
+        trst_n = 1'b0;
+        #40;
+        trst_n = 1'b1;
+      end
+    join
+    mbist_request = 1'b0;
+    tap_idle();
+    wait_cycles(8);
+    if (mt_print_ready) begin
+      fail("trst_n 8 ns after the falling tck edge in Update-DR: no MBIST run started");
+      mbist_window = 1'b0;
+      mbist_solid_run();
+      return;
+    end
+    mbist_wait_done(cycles, st);
+    mbist_check_pass(st, cycles);
+    $display("MBIST run started before trst_n: %0d clk cycles, status %h", cycles, st);
+  endtask
+
+  // solid background, with the request lowered during the run
+  task automatic mbist_solid_run();
+    logic [STATUS_BITS-1:0] st;
+    int cycles;
+    if (mbist_request) mbist_write(2'b00);
+    mbist_write(2'b11);
+    mbist_write(2'b00);
+    mbist_wait_done(cycles, st);
+    mbist_check_pass(st, cycles);
+  endtask
+
+  // rst_n falls offset ns from the first tck rise of a status scan (TMS 1, 0, then the
+  // capture at the third rise), after a passed run. The status is loaded once, so the
+  // capture shows the passed run or zero, never done without its bits. The scan is queued
+  // at a tck fall, and the TAP process takes TMS 1 at the second rise after it.
+  task automatic mbist_status_reset(input int offset, inout int kept, inout int cleared);
+    logic [STATUS_BITS-1:0] passed;
+    logic [3:0] ir;
+    logic [63:0] d;
+    passed = {{MACROS{1'b0}}, {MACROS{1'b1}}, 2'b10};
+    tap_ir(I_MBIST_STATUS, ir);
+    @(negedge tck);
+    fork
+      tap_dr(STATUS_BITS, 64'h0, 1'b0, d);
+      begin
+        #(60 + offset);
+        rst_n = 1'b0;
+        #(4.0 * clk_period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    if (d[STATUS_BITS-1:0] == passed) kept++;
+    else if (d[STATUS_BITS-1:0] == 0) cleared++;
+    else fail($sformatf("MBIST_STATUS captured %h with rst_n falling %0d ns from the scan's first tck rise, expected %h or 0",
+                        d[STATUS_BITS-1:0], offset, passed));
+  endtask
+
   task automatic test_mbist();
     int cycles_full;
     int cycles_solid;
+    int kept;
+    int cleared;
     logic [STATUS_BITS-1:0] st;
     logic [31:0] v;
     int done_cyc;
-    cycle_limit = 40000;
+    cycle_limit = 60000;
     init_bench();
     set_config(20000, 33, 7, 321);
     print_at(20500);
@@ -2646,6 +2750,17 @@ module ste_tb;
       check_empty_engine();
       check_idcode();
     join
+
+    // Update edge, then rst_n in each of the four tck cycles before a status capture. The
+    // first capture follows the run that the update edge case leaves.
+    mbist_update_edge();
+    kept = 0;
+    cleared = 0;
+    for (int offset = -48; offset <= 48; offset += 32) begin
+      if (offset > -48) mbist_solid_run();
+      mbist_status_reset(offset, kept, cleared);
+    end
+    $display("rst_n around an MBIST_STATUS capture: %0d captures kept the passed status, %0d read 0", kept, cleared);
   endtask
 
   function automatic bit contains(string text, string part);
@@ -3373,7 +3488,63 @@ module ste_tb;
     $display("wide prices: passed");
   endtask
 
+  // A print 10 ticks from the reference (BAND_TICKS 3) is taken offset cycles after the
+  // only election of the cascade, in each of the last eight cycles of the quiet time. A
+  // print taken up to quiet - 4 cycles after the election is compared in the open cascade
+  // and halts it, and a later one is not compared.
+  task automatic quiet_end_sweep(input int quiet, inout int margin);
+    logic [31:0] v;
+    int cref;
+    int t0;
+    int accepted;
+    int taken;
+    int last_halt;
+    bit halted;
+    last_halt = -1;
+    for (int offset = quiet - 8; offset < quiet; offset++) begin
+      phase_reset();
+      reg_write(R_QUIET_CYCLES, quiet);
+      reg_write(R_BAND_TICKS, 3);
+      print_at(10);
+      cref = insert_stop(0, 0, 1, 20, 0, 8);
+      expect_ack(cref, INSERTED);
+      print_at(25);
+      t0 = cyc;
+      while (!elect_t_of.exists(cref) && cyc - t0 < 100) @(negedge clk);
+      if (!elect_t_of.exists(cref)) begin
+        fail($sformatf("quiet %0d offset %0d: stop at 20 not elected by the print at 25", quiet, offset));
+        continue;
+      end
+      accepted = elect_t_of[cref];
+      queue_print(15, accepted + offset);
+      while (cyc < accepted + quiet + 16) @(negedge clk);
+      taken = pr_t[(n_prints - 1) % PRINT_LOG];
+      if (taken != accepted + offset)
+        fail($sformatf("quiet %0d offset %0d: print at 15 taken %0d cycles after the election", quiet, offset,
+                       taken - accepted));
+      halted = mt_halt;
+      reg_read(R_STATUS, v);
+      if (halted) begin
+        if (v != 32'h3B) fail($sformatf("quiet %0d offset %0d: STATUS %h after the band halt, expected 3B", quiet, offset, v));
+        if (last_halt != offset - 1 && offset != quiet - 8)
+          fail($sformatf("quiet %0d offset %0d: band halt, but none at offset %0d", quiet, offset, offset - 1));
+        if (offset > quiet - 4) fail($sformatf("quiet %0d offset %0d: band halt after the quiet time", quiet, offset));
+        last_halt = offset;
+        reg_write(R_HALT_CLEAR, 32'h1);
+        reg_expect(R_STATUS, 32'h30);
+      end else begin
+        if (v != 32'h30) fail($sformatf("quiet %0d offset %0d: STATUS %h with no halt, expected 30", quiet, offset, v));
+        if (offset <= quiet - 4) fail($sformatf("quiet %0d offset %0d: no band halt within the quiet time", quiet, offset));
+      end
+    end
+    if (margin < 0) margin = quiet - last_halt;
+    else if (quiet - last_halt != margin)
+      fail($sformatf("quiet %0d: last band halt at quiet - %0d, at quiet - %0d before", quiet, quiet - last_halt, margin));
+    $display("quiet %0d: band halt up to offset %0d", quiet, last_halt);
+  endtask
+
   task automatic test_directed();
+    int margin;
     cycle_limit = 90000;
     init_bench();
     case_r1();
@@ -3390,6 +3561,12 @@ module ste_tb;
       case_wide();
       check_idcode();
     join
+
+    // band halt in the last cycles of the quiet time
+    margin = -1;
+    quiet_end_sweep(28, margin);
+    quiet_end_sweep(16, margin);
+    quiet_end_sweep(64, margin);
   endtask
 
   // ==========================================================================
@@ -4043,6 +4220,80 @@ module ste_tb;
     if (mbist_request) mbist_write(2'b00);
   endtask
 
+  function automatic logic [31:0] reset_value(logic [11:0] addr);
+    case (addr)
+      R_ID:           return ID_VALUE;
+      R_QUIET_CYCLES: return 32'd64;
+      R_STATUS:       return 32'h30;
+      R_FREE_ENTRIES: return ENTRIES;
+      default:        return 32'h0;
+    endcase
+  endfunction
+
+  // An APB write waits in the bridge while MBIST holds the core, and rst_n, presetn and
+  // trst_n fall together, lag clk cycles after a pclk rise. The master drops psel and
+  // penable with presetn. The falls are placed 250 ps after a clk fall, which keeps every
+  // edge of the three resets off the edges of all three clocks.
+  task automatic stale_apb_write(input logic [11:0] addr, input logic [31:0] value, input int lag);
+    logic [31:0] rd;
+    logic [31:0] v;
+    bit err;
+    bit done;
+    int t0;
+    mbist_write(2'b11);
+    t0 = cyc;
+    while (mt_print_ready && cyc - t0 < 100) @(negedge clk);
+    if (mt_print_ready) begin
+      fail("stale APB write: MBIST did not start");
+      mbist_window = 1'b0;
+      return;
+    end
+
+    fork
+      apb_do(1'b1, addr, value, rd, err, done);
+      begin
+        while (!apb_penable) @(posedge pclk);
+        repeat (2) @(posedge pclk);
+        repeat (lag + 1) @(negedge clk);
+        #0.25;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        trst_n = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        fork
+          begin
+            #(4.0 * clk_period_ns);
+            rst_n = 1'b1;
+          end
+          begin
+            #40;
+            presetn = 1'b1;
+          end
+          begin
+            #80;
+            trst_n = 1'b1;
+          end
+        join
+      end
+    join
+    mbist_request = 1'b0;
+    if (done) fail($sformatf("stale APB write of %h: completed across presetn", addr));
+
+    // ports back, then every register at its reset value
+    t0 = cyc;
+    while (!mt_print_ready && cyc - t0 < 200) @(negedge clk);
+    wait_cycles(4);
+    mbist_window = 1'b0;
+    tap_idle();
+    for (int a = 0; a <= R_CASCADE_ELECTIONS; a += 4) begin
+      reg_read(12'(a), v);
+      if (v !== reset_value(12'(a)))
+        fail($sformatf("write of %h to %h pending across all three resets at clk lag %0d: register %h reads %h, expected %h",
+                       value, addr, lag, a, v, reset_value(12'(a))));
+    end
+  endtask
+
   task automatic test_resets();
     int ran;
     int cycles;
@@ -4140,6 +4391,15 @@ module ste_tb;
     wait_cycles(400);
     mbist_write(2'b00);
     check_empty_engine();
+
+    // an APB write left in the bridge by MBIST, then all three resets together
+    stale_apb_write(R_ELECT_LIMIT, 32'd2, 0);
+    stale_apb_write(R_ELECT_LIMIT, 32'd2, 3);
+    stale_apb_write(R_ELECT_LIMIT, 32'd2, 7);
+    stale_apb_write(R_WINDOW_BASE, 32'd7000, 2);
+    stale_apb_write(R_BAND_TICKS, 32'd5, 4);
+    stale_apb_write(R_QUIET_CYCLES, 32'd99, 6);
+    $display("resets: stale APB writes done at cycle %0d", cyc);
   endtask
 
   // ==========================================================================

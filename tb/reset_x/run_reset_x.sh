@@ -45,7 +45,8 @@ case $version in
 esac
 
 mkdir -p "$out" || fail "cannot create $out"
-rm -f "$out"/cells.ys "$out"/cells.log "$out"/cells.v "$out"/compile.log "$out"/sim.log "$out"/ste_reset_x_tb.vvp
+rm -f "$out"/cells.ys "$out"/cells.log "$out"/cells.v "$out"/bridge_flops.txt "$out"/reset_x_deposit.svh \
+      "$out"/compile.log "$out"/sim.log "$out"/ste_reset_x_tb.vvp
 
 design=("$root"/rtl/*.sv)
 if [ $gates -eq 1 ]; then
@@ -74,6 +75,46 @@ if [ $gates -eq 1 ]; then
     || fail "yosys could not write the cell models, see $out/cells.log"
   design=("$netlist" "$out"/cells.v)
 fi
+
+# ----------------------------------------------------------------------------
+# Power-up deposit
+# ----------------------------------------------------------------------------
+# deposit_bridge() sets the bridge's pending request and the core's
+# acknowledge. In the netlist every bit is a flop that keeps its RTL name, and
+# the value goes into the state of the cell model. A QN cell stores the
+# inverse of its D input.
+deposit=$out/reset_x_deposit.svh
+cat > "$deposit" << 'EOF'
+  task automatic deposit_bridge(input logic        request,
+                                input logic        request_write,
+                                input logic [11:0] request_address,
+                                input logic [31:0] request_data,
+                                input logic        acknowledge);
+EOF
+
+if [ $gates -eq 0 ]; then
+  for signal in request request_write request_address request_data acknowledge; do
+    echo "    u_ste.u_apb.$signal = $signal;" >> "$deposit"
+  done
+else
+  bridge_bits=(request request_write acknowledge)
+  for bit in {0..11}; do bridge_bits+=("request_address[$bit]"); done
+  for bit in {0..31}; do bridge_bits+=("request_data[$bit]"); done
+
+  grep -E '^ +[A-Za-z0-9_]+ +\\u_apb\.[a-z_]+(\[[0-9]+\])?\$[A-Za-z0-9_]+ +\($' "$netlist" > "$out"/bridge_flops.txt
+  for signal in "${bridge_bits[@]}"; do
+    line=$(grep -F " \\u_apb.$signal\$" "$out"/bridge_flops.txt)
+    [ -n "$line" ] || fail "no flop u_apb.$signal in $netlist"
+    [ "$(echo "$line" | wc -l)" -eq 1 ] || fail "more than one flop u_apb.$signal in $netlist"
+    read -r cell instance rest <<< "$line"
+    case $cell in
+      DFFHQN*|DFFLQN*|DFFASRHQN*) echo "    u_ste.$instance .IQN = ~$signal;" >> "$deposit" ;;
+      DFFHQx*|DFFLQx*)            echo "    u_ste.$instance .IQ = $signal;" >> "$deposit" ;;
+      *)                          fail "u_apb.$signal is a $cell, whose state is not known here" ;;
+    esac
+  done
+fi
+echo "  endtask" >> "$deposit"
 
 sources=("${design[@]}"
          "$root"/tb/fakeram7_256x32_model.v
@@ -108,7 +149,7 @@ fi
 # makes it sensitive to the whole vector. That is harmless, so only this
 # message is let through and any other compiler output stops the run.
 taskset -c "$cpus" timeout "$limit" \
-  iverilog -g2012 -s ste_reset_x_tb -o "$out"/ste_reset_x_tb.vvp "${sources[@]}" \
+  iverilog -g2012 -s ste_reset_x_tb -I "$out" -o "$out"/ste_reset_x_tb.vvp "${sources[@]}" \
   > "$out"/compile.log 2>&1
 status=$?
 [ $status -eq 0 ] || { cat "$out"/compile.log; fail "iverilog exit $status"; }
@@ -139,10 +180,10 @@ failed=$(echo "$summary" | sed -E 's/.* ([0-9]+) failed.*/\1/')
 # Verdict
 # ----------------------------------------------------------------------------
 if [ $expect_fail -eq 0 ]; then
-  [ $status -eq 0 ] && [ "$failed" -eq 0 ] || fail "unknown output after reset (vvp exit $status)"
+  [ $status -eq 0 ] && [ "$failed" -eq 0 ] || fail "unknown output or register off its reset value (vvp exit $status)"
   echo "reset-x: PASS"
 else
   [ $status -ne 0 ] && [ "$failed" -gt 0 ] || fail "bad case $(basename "$case_file") was not caught"
-  grep -q "^reset-x: FAIL .* = " "$out"/sim.log || fail "bad case failed without an unknown output"
+  grep -q "^reset-x: FAIL .* = " "$out"/sim.log || fail "bad case failed without a wrong output or register value"
   echo "reset-x: PASS (bad case $(basename "$case_file") caught)"
 fi

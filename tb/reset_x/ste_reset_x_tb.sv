@@ -40,6 +40,11 @@ module ste_reset_x_tb;
   localparam int PRESETN = 1;
   localparam int TRST_N  = 2;
 
+  // register read after the resets, margin and timeout in pclk cycles
+  localparam logic [11:0] ELECT_LIMIT_ADDRESS = 12'h00C;
+  localparam int          READ_MARGIN         = 10;
+  localparam int          READ_TIMEOUT        = 64;
+
   logic         clk;
   logic         rst_n;
   logic         gw_order_valid;
@@ -111,15 +116,26 @@ module ste_reset_x_tb;
   );
 
   // ==========================================================================
+  // Power-up deposit
+  // ==========================================================================
+
+  // deposit_bridge() is written by run_reset_x.sh for the view being run.
+  `include "reset_x_deposit.svh"
+
+  // ==========================================================================
   // Run settings
   // ==========================================================================
 
   string  skip_reset;
+  string  power_up;
   int     rst_n_cycles;
   int     presetn_cycles;
+  int     presetn_delay;
+  longint presetn_fall;
   int     trst_n_cycles;
   int     reset_cycles [3];
   longint release_time [3];
+  longint last_release;
   int     check_cycles;
   longint check_end;
   int     sink_ready;
@@ -128,16 +144,20 @@ module ste_reset_x_tb;
   initial begin
     rst_n_cycles   = 4;
     presetn_cycles = 4;
+    presetn_delay  = 0;
     trst_n_cycles  = 1;
     check_cycles   = 2000;
     sink_ready     = 1;
     tms_idle       = 1;
     skip_reset     = "";
+    power_up       = "";
     void'($value$plusargs("rst_n_cycles=%d", rst_n_cycles));
     void'($value$plusargs("presetn_cycles=%d", presetn_cycles));
+    void'($value$plusargs("presetn_delay=%d", presetn_delay));
     void'($value$plusargs("trst_n_cycles=%d", trst_n_cycles));
     void'($value$plusargs("check_cycles=%d", check_cycles));
     void'($value$plusargs("skip_reset=%s", skip_reset));
+    void'($value$plusargs("power_up=%s", power_up));
     void'($value$plusargs("sink_ready=%d", sink_ready));
     void'($value$plusargs("tms=%d", tms_idle));
     reset_cycles[RST_N]   = rst_n_cycles;
@@ -147,20 +167,27 @@ module ste_reset_x_tb;
     if (skip_reset != "" && skip_reset != "rst_n" && skip_reset != "presetn" && skip_reset != "trst_n") begin
       $fatal(1, "reset-x: unknown +skip_reset=%s", skip_reset);
     end
+    if (power_up != "" && power_up != "stale_write") begin
+      $fatal(1, "reset-x: unknown +power_up=%s", power_up);
+    end
     if (reset_cycles[RST_N] < 1 || reset_cycles[PRESETN] < 1 || reset_cycles[TRST_N] < 1 || check_cycles < 1) begin
       $fatal(1, "reset-x: reset and check lengths must be at least one cycle");
     end
+    if (presetn_delay < 0 || (presetn_delay > 0 && skip_reset == "presetn")) begin
+      $fatal(1, "reset-x: +presetn_delay=%0d does not fit this run", presetn_delay);
+    end
 
     release_time[RST_N]   = longint'(reset_cycles[RST_N]) * CLK_PERIOD;
-    release_time[PRESETN] = longint'(reset_cycles[PRESETN]) * PCLK_PERIOD;
+    presetn_fall          = longint'(presetn_delay) * PCLK_PERIOD;
+    release_time[PRESETN] = presetn_fall + longint'(reset_cycles[PRESETN]) * PCLK_PERIOD;
     release_time[TRST_N]  = longint'(reset_cycles[TRST_N]) * TCK_PERIOD;
-    check_end = release_time[RST_N];
+    last_release = release_time[RST_N];
     for (int i = 1; i < 3; i++) begin
-      if (release_time[i] > check_end) begin
-        check_end = release_time[i];
+      if (release_time[i] > last_release) begin
+        last_release = release_time[i];
       end
     end
-    check_end = check_end + longint'(check_cycles) * CLK_PERIOD;
+    check_end = last_release + longint'(check_cycles) * CLK_PERIOD;
 
     // idle inputs
     // By default the sinks are ready and the TAP is parked in Test-Logic-Reset.
@@ -180,15 +207,29 @@ module ste_reset_x_tb;
     scan_en        = 1'b0;
     scan_in        = '0;
 
-    // reset pins, low from time 0
+    // reset pins
     rst_n   = (skip_reset == "rst_n") ? 1'b1 : 1'b0;
-    presetn = (skip_reset == "presetn") ? 1'b1 : 1'b0;
+    presetn = (skip_reset == "presetn" || presetn_delay > 0) ? 1'b1 : 1'b0;
     trst_n  = (skip_reset == "trst_n") ? 1'b1 : 1'b0;
+
+    // power-up state
+    // A write of 2 to ELECT_LIMIT is left pending in the bridge, as a
+    // request that the core has not yet acknowledged. Every other flop stays
+    // unknown.
+    if (power_up == "stale_write") begin
+      deposit_bridge(1'b1, 1'b1, ELECT_LIMIT_ADDRESS, 32'd2, 1'b0);
+    end
 
     $display("reset-x: rst_n low %0d clk, presetn low %0d pclk, trst_n low %0d tck, %0d clk cycles checked",
              reset_cycles[RST_N], reset_cycles[PRESETN], reset_cycles[TRST_N], check_cycles);
     if (skip_reset != "") begin
       $display("reset-x: %s is never asserted", skip_reset);
+    end
+    if (presetn_delay > 0) begin
+      $display("reset-x: presetn falls after %0d pclk", presetn_delay);
+    end
+    if (power_up == "stale_write") begin
+      $display("reset-x: bridge holds a write of 2 to ELECT_LIMIT at power-up, every other flop unknown");
     end
     $display("reset-x: gw_ack_ready and mt_elect_ready %0d, tap_tms %0d", sink_ready != 0, tms_idle != 0);
   end
@@ -233,12 +274,60 @@ module ste_reset_x_tb;
 
   initial begin
     #1;
-    #(release_time[PRESETN] - 1) presetn = 1'b1;
+    if (presetn_delay > 0) begin
+      #(presetn_fall - 1) presetn = 1'b0;
+      #(release_time[PRESETN] - presetn_fall) presetn = 1'b1;
+    end else begin
+      #(release_time[PRESETN] - 1) presetn = 1'b1;
+    end
   end
 
   initial begin
     #1;
     #(release_time[TRST_N] - 1) trst_n = 1'b1;
+  end
+
+  // ==========================================================================
+  // Register read
+  // ==========================================================================
+
+  logic        read_done;
+  logic [31:0] read_data;
+  logic        read_error;
+  longint      read_time;
+
+  initial begin
+    read_done = 1'b0;
+    #1;
+    #(last_release - 1 + longint'(READ_MARGIN) * PCLK_PERIOD);
+
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = ELECT_LIMIT_ADDRESS;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+
+    for (int cycle = 0; cycle < READ_TIMEOUT && !read_done; cycle++) begin
+      @(negedge pclk);
+      if (apb_pready === 1'b1) begin
+        read_data  = apb_prdata;
+        read_error = apb_pslverr;
+        read_time  = $time;
+        read_done  = 1'b1;
+      end
+    end
+
+    // The transfer ends at the next rising pclk edge.
+    if (read_done) begin
+      @(negedge pclk);
+    end else begin
+      $display("reset-x: no apb_pready within %0d pclk of the ELECT_LIMIT read", READ_TIMEOUT);
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr   = '0;
   end
 
   // ==========================================================================
@@ -405,9 +494,21 @@ module ste_reset_x_tb;
       end
     end
 
+    if (!read_done) begin
+      $display("reset-x: FAIL ELECT_LIMIT read did not complete");
+      failed++;
+    end else if (read_data !== 32'd0 || read_error !== 1'b0) begin
+      $display("reset-x: FAIL ELECT_LIMIT = %h (apb_pslverr %b) at %0t ps, reset value 00000000",
+               read_data, read_error, read_time);
+      failed++;
+    end else begin
+      $display("reset-x: ELECT_LIMIT read %h (apb_pslverr %b) at %0t ps", read_data, read_error, read_time);
+      passed++;
+    end
+
     $display("reset-x: %0d passed, %0d failed, %0d skipped", passed, failed, skipped);
     if (failed > 0) begin
-      $fatal(1, "reset-x: unknown output after reset");
+      $fatal(1, "reset-x: unknown output or register off its reset value after reset");
     end
     $finish;
   end
