@@ -103,6 +103,24 @@ The targets are compared with the measured figures in the following table.
   inputs, were up to 6.7 ps optimistic at the hold arc of `tap_tms`.
 - Flow stages kept by a sha1 of their inputs, so that a new checkout does
   not rebuild a layout whose inputs did not change.
+- Four faults at the ports mended in the RTL of commit a02497f, each with a
+  bench case that fails on the RTL before it (commit 7750315). After resets
+  in which `presetn` falls no later than `rst_n` rises, at their minimum
+  lengths, no register access is performed that the APB did not make,
+  because `presetn` also enters a synchronizer of `clk` that holds off the
+  core's accesses. The instruction, `SCAN_MODE` and `MBIST_RUN` update on
+  the falling `tck` edge. `MBIST_STATUS` loads its pass and fail bits once,
+  at the rise of the synchronized done, and reports done only with a bit
+  for every macro. A band or count limit reached as the quiet time ends
+  halts the cascade and keeps it open.
+- The four-state reset simulation reads `ELECT_LIMIT` over APB after
+  resets at their minimum lengths, and has a power-up with a write of
+  `ELECT_LIMIT` pending in the bridge. Both fail on the netlist of the RTL
+  before commit a02497f and pass on the new one.
+- The documents give the quiet time's margin of four cycles over the
+  matcher's round trip, the watermark of a side with nothing pending
+  during a halt, which prints open a cascade, transfers at the edge at
+  which `rst_n` acts, a stopped `pclk`, and slower `pclk` and `tck`.
 
 ### Open
 
@@ -120,7 +138,8 @@ The targets are compared with the measured figures in the following table.
   Icarus Verilog 13 stops while elaborating rtl/ste_walk.sv (lines 132 to
   135, variable-indexed part-selects of a packed two-dimensional port),
   exit 6. `make signoff` runs the same testbench on the synthesized netlist
-  (`make reset-x-gates`), which passes with both bad cases caught.
+  (`make reset-x-gates`), with its idle and stale-write power-ups and its
+  three bad cases.
 - The flow's merged constraints leave `scan_en` free, so repair after the
   clock tree spent itself on `scan_en` paths into scan-enable pins that no
   sign-off mode times (R14, -140.1 ps before repair, 6,342 hold buffers).
