@@ -95,9 +95,12 @@ global_route -start_incremental
 
 # Slew, load and timing are repaired on sign-off's own parasitics and
 # derates here, so the ECO needs smaller margins than the flow, which
-# repairs on estimates.
-set ::env(SLEW_MARGIN)        10
-set ::env(CAP_MARGIN)         10
+# repairs on estimates. A repair on a routed layout costs a reroute of its
+# nets, so the slew and load margins are 5%: with 10%, R16's ECO buffered a
+# net of 101 pins whose worst slew sign-off read at 0.291 ns at the fast
+# corner (limit 0.32 ns), and its route ended with 70 router markers.
+set ::env(SLEW_MARGIN)        5
+set ::env(CAP_MARGIN)         5
 set ::env(SETUP_SLACK_MARGIN) $::env(STE_ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN)  $::env(STE_ECO_HOLD_MARGIN)
 repair_design_helper
@@ -257,7 +260,7 @@ if {$changes} {
 # ----------------------------------------------------------------------------
 set report [open $reports/6_eco.rpt w]
 puts $report "ECO on $input/6_final.odb with $parasitics/SS.spef and FF.spef"
-puts $report "hold margin $::env(HOLD_SLACK_MARGIN) ps, setup margin $::env(SETUP_SLACK_MARGIN) ps, slew and load margin 10%"
+puts $report "hold margin $::env(HOLD_SLACK_MARGIN) ps, setup margin $::env(SETUP_SLACK_MARGIN) ps, slew and load margin $::env(SLEW_MARGIN)%"
 puts $report ""
 puts $report [format "%-22s %6d" "changes" $changes]
 puts $report [format "%-22s %6d" "inserted cells" [llength $inserted]]
