@@ -87,8 +87,8 @@ reason = "lockup latches hold scan data for half a cycle where a chain passes be
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_apb.acknowledge", "u_apb.core_held", "u_tap.mbist_request", "u_mbist.done", "u_mbist.busy"]
-reason = "register access request and acknowledge, the core-held flag, the MBIST request and the MBIST done and busy status each enter a two-stage synchronizer"
+from   = ["u_apb.request", "u_apb.acknowledge", "u_apb.reset_late", "u_tap.mbist_request", "u_mbist.done", "u_mbist.busy"]
+reason = "register access request and acknowledge, the core-held flag, the MBIST request and the MBIST done and busy status each enter a two-stage synchronizer; the core-held flag (core_held in rtl/ste_apb.sv) and the core's delayed reset (reset_late) are equal registers, which synthesis merges into one named u_apb.reset_late"
 
 [[crossing]]
 scheme = "qualified"
