@@ -270,8 +270,9 @@ def read_netlist(path):
     return instances, drivers
 
 
-def sequential_sources(instances, drivers, name, pin, depth=16):
-    # Registers and macros reached backwards from one pin through logic
+def sequential_sources(instances, drivers, name, pin, depth=16, stop=frozenset(), gates=None):
+    # Registers and macros reached backwards from one pin through logic. The
+    # gates in stop are not passed through; the gates passed are added to gates.
     found = set()
     seen = set()
     frontier = [instances[name][1].get(pin)]
@@ -279,13 +280,15 @@ def sequential_sources(instances, drivers, name, pin, depth=16):
         following = []
         for net in frontier:
             driver = drivers.get(net)
-            if net is None or driver is None or driver in seen:
+            if net is None or driver is None or driver in seen or driver in stop:
                 continue
             seen.add(driver)
             master, pins = instances[driver]
             if SEQUENTIAL.match(master):
                 found.add(driver)
             else:
+                if gates is not None:
+                    gates.add(driver)
                 following += [value for key, value in pins.items() if key not in OUTPUT_PINS]
         frontier = following
     return found
@@ -315,10 +318,22 @@ def macro_bits(instances, drivers):
     if holds != set(range(2 * len(memories))):
         raise ToolError(f"the TAP holds {len(holds)} status bits for {len(memories)} macros, "
                         f"expected bits 0 to {2 * len(memories) - 1}")
+    # Every status_hold bit is loaded only when all pass and fail bits are
+    # complete, so each one's cone holds that qualifier over every bit. The
+    # gates found in the cone of every status_hold bit are the shared
+    # qualifier, and the trace of each bit's own data does not pass them.
+    hold_names = [register(instances, re.escape(f"u_tap.status_hold[{hold}]") + r"\$.*")
+                  for hold in range(2 * len(memories))]
+    cones = []
+    for hold_name in hold_names:
+        cone = set()
+        sequential_sources(instances, drivers, hold_name, "D", gates=cone)
+        cones.append(cone)
+    shared = frozenset(set.intersection(*cones))
     macros = {}
     for hold in range(2 * len(memories)):
-        hold_name = register(instances, re.escape(f"u_tap.status_hold[{hold}]") + r"\$.*")
-        controllers = [n for n in sequential_sources(instances, drivers, hold_name, "D")
+        hold_name = hold_names[hold]
+        controllers = [n for n in sequential_sources(instances, drivers, hold_name, "D", stop=shared)
                        if re.match(r"u_mbist\.(pass|fail)\[\d+\]", n)]
         if len(controllers) != 1:
             raise ToolError(f"{hold_name} reaches {len(controllers)} controller pass or fail registers")
