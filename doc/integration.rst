@@ -163,10 +163,11 @@ macro, so it counts nearly three times the macro power of the specification
 therefore overstates the drop at the specification's power.
 
 In run R14 the MBIST run drew 58.73 mW and the sustained cascade 57.52 mW at
-the typical corner, so the MBIST run is the workload. The worst static drop
-was 1.61% (11.3 mV) on VDD, at a buy level-table macro near the north edge,
-and 1.32% (9.3 mV) on VSS, which leaves the chip 0.79 and 1.08 points of the
-2.4% at the workload's power.
+the typical corner, so the MBIST run is the workload. In run R16 the MBIST
+run drew 58.70 mW, and the worst static drop was 1.61% (11.3 mV) on VDD, at
+a buy level-table macro near the north edge, and 1.32% (9.3 mV) on VSS,
+which leaves the chip 0.79 and 1.08 points of the 2.4% at the workload's
+power.
 
 3.4 Leakage and SLVT share
 --------------------------
@@ -178,8 +179,8 @@ leakage of one copy is summed from the instance table of sign-off's power
 analysis at the typical corner. The macro part rests on the typical-only SRAM
 view, so it is an estimate, and sixteen copies draw sixteen times it.
 
-In run R14, 233 of the 69,796 cells of the routed database were SLVT
-(0.33%), and sign-off's power analysis gave 1.64 mW of leakage for one copy
+In run R16, 246 of the 69,498 cells of the routed database were SLVT
+(0.35%), and sign-off's power analysis gave 1.64 mW of leakage for one copy
 at the typical corner.
 
 4. Clocks and resets
@@ -207,11 +208,11 @@ a typical view only. Its port registers must be clocked within 60 ps (5% of
 the period) of the mean clock arrival, and the clock-pin slew inside the
 block is held to 60 ps.
 
-In run R14 the mean arrival of ``clk`` at the port registers was 296 ps at
-the slow corner, 219 ps at the typical and 176 ps at the fast one, with
-port registers within 15 ps of it (60 ps allowed), a skew of 35 ps over all
-``clk`` registers and a worst clock-pin slew of 54.9 ps. The mean arrivals
-of ``pclk`` and ``tck`` at the slow corner were 110 ps and 120 ps.
+In run R16 the mean arrival of ``clk`` at the port registers was 293 ps at
+the slow corner, 217 ps at the typical and 174 ps at the fast one, with
+port registers within 17 ps of it (60 ps allowed), a skew of 34 ps over all
+``clk`` registers and a worst clock-pin slew of 53.7 ps. The mean arrivals
+of ``pclk`` and ``tck`` at the slow corner were 110 ps and 113 ps.
 
 4.2 Resets
 ----------
@@ -381,14 +382,14 @@ The following rules apply to every model.
   pins and ``scan_en`` in those modes from the budgets of section 5.1, and the
   block's own sign-off covers its inside in all four modes. The TAP pins are
   in the functional mode and therefore in the models.
-* Hold margin is small. In run R14 the worst hold slack of the block was
-  +11.1 ps at the fast corner, from ``scan_in[0]`` into an observe register
-  of an order-store wrapper, and flat timing at the top level can read it a
-  few picoseconds worse than the block alone. The worst functional setup
-  slack in run R14 was +82.5 ps at the slow corner.
+* Hold margin is small. In run R16 the worst hold slack of the block was
+  +11.8 ps at the fast corner, from ``apb_pwdata[21]`` into the bridge's
+  write-data register, and flat timing at the top level can read it a few
+  picoseconds worse than the block alone. The worst functional setup slack
+  in run R16 was +54.8 ps at the slow corner.
 
-Models written by the flow of commit f7e46b5 from the final database of run
-R14, with the parasitics of that run's sign-off, compare with flat timing of
+Models written from the final database of run R16, with the parasitics of
+that run's sign-off extraction, compare with flat timing of
 the block as given in the following table. Each range runs from the highest
 to the lowest difference of model slack less flat slack over all compared
 ports, so a positive figure is optimistic, and 0.0 stands for less than
@@ -397,21 +398,16 @@ ports, so a positive figure is optimistic, and 0.0 stands for less than
 ======  =====  ===================  ======================
 Corner  Check  With derates (ps)    Without derates (ps)
 ======  =====  ===================  ======================
-SS      setup  0.0 to -0.1          0.0 to -36.8
-SS      hold   +0.4 to 0.0          0.0 to -20.6
-TT      setup  0.0                  0.0 to -26.2
-TT      hold   +0.2 to 0.0          0.0 to -15.1
-FF      setup  0.0                  0.0 to -20.3
-FF      hold   +0.2 to 0.0          0.0 to -12.0
+SS      setup  0.0 to -0.1          0.0 to -38.8
+SS      hold   +0.4 to 0.0          0.0 to -19.2
+TT      setup  0.0                  0.0 to -27.6
+TT      hold   +0.2 to 0.0          0.0 to -14.4
+FF      setup  0.0                  0.0 to -21.5
+FF      hold   +0.2 to 0.0          0.0 to -11.4
 ======  =====  ===================  ======================
 
 ``make check-liberty-model`` passes on these models at SS, TT and FF, and
-its two bad cases are caught. The models of the same database written by
-the flow of commit 6e1e50b, whose data inputs had an ideal early edge and a
-lumped driver added at the chip, were optimistic by up to 6.7 ps at the
-hold arc of ``tap_tms`` and 2.8 ps at that of ``gw_order_valid``, and 17.3 ps
-pessimistic at the setup arc of ``tap_tms``. The committed views are the new
-ones.
+its two bad cases are caught. These are the committed views.
 
 6. Test integration of sixteen copies
 =====================================

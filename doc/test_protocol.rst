@@ -160,8 +160,8 @@ shifted through every chain checks this before the other patterns. The chains
 of a build, with their cells in shift order, their lockup latches and their
 inversion, are written to its STIL file (section 2.8).
 
-In run R14 the twelve chains held 6,650 flip-flops: ten chains of 554 and two
-of 555, whose odd length leaves a bit inverted. Chain 1 crosses from
+In run R16 the twelve chains held 6,652 flip-flops: eight chains of 554 and
+four of 555, whose odd length leaves a bit inverted. Chain 0 crosses from
 ``mbist_clk`` and chain 9 from ``pclk_tree`` to ``clk``, each through one
 lockup latch.
 
@@ -410,8 +410,10 @@ That is busy 0, done 1, pass 0xF77 and fail 0x088, so macros 3 and 7 failed.
 
 The march takes 2 x 2,560 = 5,120 ``clk`` cycles. The request synchronizer
 and the start add three cycles, and six drain cycles let the last read reach
-its fail flag, so the core sets done about 5,130 cycles (6.2 us) after
-Update-DR. Done then reaches the TAP through a two-stage synchronizer and the
+its fail flag, so the core sets done about 5,130 cycles (6.2 us) after the
+falling ``tck`` edge in Update-DR, at which the request rises. The SVF replay
+counts from the rising edge that leaves Update-DR, half a ``tck`` cycle
+later, and read 5,113 cycles on the final netlist of run R16. Done then reaches the TAP through a two-stage synchronizer and the
 hold register, in three ``tck`` cycles. Every macro is 256 words deep and all
 twelve run together, so the run time does not depend on the macro count. A
 run with the solid background only takes half the march.
@@ -507,5 +509,5 @@ STIL file matches the netlist            ``make scan-replay``            every s
 
 The testbench runs the same MBIST protocol at the ports (``test=mbist`` and
 ``test=mbist_fault``), on the RTL and in sign-off's gate-level simulation.
-Every check of the table passed on the final netlist of run R14, in its
-``make signoff``; the release run of 2.0 has not been made.
+Every check of the table passed on the final netlist of run R16, in its
+sign-off and own checks; the release run of 2.0 has not been made.

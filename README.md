@@ -11,7 +11,7 @@ macros, muxed-D scan, March C- MBIST and an IEEE 1149.1 TAP.
 
 ![Placed design](doc/pictures/ste_placed.png)
 
-The picture shows the placed design of run R14 (113.94 x 227.88 um die),
+The picture shows the placed design of run R16 (113.94 x 227.88 um die),
 drawn by flow/picture_placed.py without the supply mesh. Cells are coloured
 by their top-level unit and the twelve macros are outlined and labelled. The
 order-store column is at the east edge, four level tables along the north
@@ -22,11 +22,12 @@ pins on the west edge and the APB, TAP and scan pins on the south edge.
 
 This tree is release 2.0 in progress: the block at its planned size, sign-off
 level `ste1024` (signoff/ste1024.toml with the locked
-signoff/ste1024.limits.toml). It is not signed off and not released. The
-figures below are from commit 6e1e50b (RTL, bench and flow inputs) and from
-run R14 on that commit, whose `make signoff` was run at commit 2b2c94a with
-the same flow inputs (runs/r14_ste1024_flow.rst), unless a row says
-otherwise.
+signoff/ste1024.limits.toml). Its layout is signed off (`SIGNOFF PASS`), and
+it is not released. The figures below are from run R16
+(runs/r16_port_faults.rst): the RTL of commit a02497f laid out in a clean
+clone by the flow of commit 19c7802, its views committed at ac20ac0, and
+`signoff run signoff/ste1024.toml --record` and the own checks run on that
+build at commits 8f27f1f and 1f5e675, unless a row says otherwise.
 
 Releases 1.0 and 1.1 (level `ste`, 768 ticks, ten macros) are signed off and
 stay buildable from their own commits, 05ebd82 and ed8b7e1 ("Building the
@@ -37,25 +38,25 @@ The targets are compared with the measured figures in the following table.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Print to first election | 8 cycles | 7 cycles | `signoff` bench of R14's sign-off, worst over all 17 runs |
+| Print to first election | 8 cycles | 7 cycles | `signoff` bench of R16's sign-off, worst over all 17 runs |
 | Stop interval within a level | 1 cycle | 1 cycle | as above |
 | Level step | 4 cycles | 3 cycles (`test=resets`) | as above |
 | MBIST run, TAP start to all passed | 20,000 cycles | 5,544 cycles (`test=directed`; 5,312 in `test=mbist`) | as above |
-| MBIST replay of the SVF on the final netlist | 20,000 cycles, all 12 macros pass | 5,130 cycles to done, 12 of 12 pass; two planted faults fail exactly those two | R14, `make mbist-replay mbist-replay-faults` |
-| Line and branch coverage | 90% each | 99.7% and 99.0% | `signoff` coverage of R14's sign-off |
-| Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 18 of 20 (90%) | `signoff` mutants of R14's sign-off |
-| Synthesized cells | 100,000 locked ceiling, about 50,000 planned | 64,012 at the first synthesis (R13), 65,878 in sign-off's synthesis of 6e1e50b | synthesis report, `signoff` size |
-| Outline | 2:1, 52% of the first netlist with scan | 113.94 x 227.88 um (25,965 um2), 52.0% for R13's netlist, 52.8% for R14's | flow/floorplan.py |
-| Setup slack at placement | +100 ps before detailed routing | +121.5 ps (all modes merged in the flow SDC, slow corner, derated) | R14, 3_ste_placed_timing.rpt |
-| Scan chains | 12, lengths within 1% | 554 and 555 flops (0.18%), 2 lockup latches; all 12 shifted through | R14, final-check and `make scan-sim` |
-| SLVT share | at most 25% of cells | 233 of 69,796 cells (0.33%) in the routed database | R14, final-check |
-| Utilization of the routed core | none | 55.2% (cells and macros over the core) | R14, `signoff` placement |
-| Setup and hold slack, four modes, SS, TT and FF | not negative | setup +54.5 ps (capture, SS), hold +11.1 ps (shift and capture, FF) | R14, `signoff` slack |
-| Static IR drop | 2.4% a rail | VDD 1.61%, VSS 1.32%, MBIST workload (58.73 mW, above the cascade's 57.52 mW) | R14, `signoff` ir and `make power-compare` |
-| DRC and LVS | clean | 0 violations; 0 shorts, 0 opens | R14, `signoff` drc and lvs |
-| Macro observability in test | below 1% | 0.26% of cells reach only macro inputs, 0% are fed only by macro outputs | R14, `make macro-cones` |
-| Liberty models against flat timing | no arc optimistic | within +0.4 ps with derates at SS, TT and FF (limit +1 ps); models of commit 6e1e50b's flow were 6.7 ps optimistic | R14's database, `make check-liberty-model` at f7e46b5 |
-| Sign-off of the routed layout | `SIGNOFF PASS` | `SIGNOFF FAIL`: 29 checks passed, `record` failed (no `ste1024` row in runs/signoff.csv), `rebuilt` open with release 1.1's views; `rebuilt` passed once R14's views were committed (567fe0a) | R14, `signoff run signoff/ste1024.toml` |
+| MBIST replay of the SVF on the final netlist | 20,000 cycles, all 12 macros pass | 5,113 cycles to done, 12 of 12 pass; two planted faults fail exactly those two | R16, `make mbist-replay mbist-replay-faults` |
+| Line and branch coverage | 90% each | 99.7% and 99.0% | `signoff` coverage of R16's sign-off |
+| Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 18 of 20 (90%) | `signoff` mutants of R16's sign-off |
+| Synthesized cells | 100,000 locked ceiling, about 50,000 planned | 65,743 in R16's synthesis, 65,731 in sign-off's | synthesis report, `signoff` size |
+| Outline | 2:1, 52% of the first netlist with scan | 113.94 x 227.88 um (25,965 um2), 52.0% for R13's netlist, 52.8% for R16's | flow/floorplan.py |
+| Setup slack at placement | +100 ps at SS in func before detailed routing | not met: +85.9 ps (all modes merged in the flow SDC, slow corner, derated), on a func path from `mt_elect_ready` | R16, 3_ste_placed_timing.rpt |
+| Scan chains | 12, lengths within 1% | 554 and 555 flops (0.18%), 2 lockup latches; all 12 shifted through | R16, final-check and `make scan-sim` |
+| SLVT share | at most 25% of cells | 246 of 69,498 cells (0.35%) in the routed database | R16, final-check |
+| Utilization of the routed core | none | 55.1% (cells and macros over the core) | R16, `signoff` placement |
+| Setup and hold slack, four modes, SS, TT and FF | not negative | setup +36.0 ps (capture, SS), hold +11.8 ps (func and mbist, FF) | R16, `signoff` slack |
+| Static IR drop | 2.4% a rail | VDD 1.61%, VSS 1.32%, MBIST workload, 58.70 mW (on R14 the cascade drew 57.52 mW, the MBIST run 58.73) | R16, `signoff` ir; R14, `make power-compare` |
+| DRC and LVS | clean | 0 violations; 0 shorts, 0 opens | R16, `signoff` drc and lvs |
+| Macro observability in test | below 1% | 0.30% of cells reach only macro inputs, 0% are fed only by macro outputs | R16, `make macro-cones` |
+| Liberty models against flat timing | no arc optimistic | within +0.4 ps with derates at SS, TT and FF (limit +1 ps) | R16, `make check-liberty-model` |
+| Sign-off of the routed layout | `SIGNOFF PASS` | `SIGNOFF PASS`: 30 checks passed; frozen, antenna, levels not applicable; record wrote the `ste1024` rows of runs/signoff.csv | R16, `signoff run signoff/ste1024.toml --record` |
 
 ### Closed
 
@@ -83,24 +84,28 @@ The targets are compared with the measured figures in the following table.
 - Floorplan generator with a fixed west channel of at least 14 um and the
   south pins placed by the die alone. The outline was sized from the first
   synthesis and the bump check run on it before it was frozen (run R13).
-- Run R14: routed with no router violation, the ECO stage found nothing to
-  repair, and every check of sign-off on the layout passed (timing in all
-  four modes at three corners, clocks, electrical, DRC, LVS, IR drop, power,
-  equivalence, gate simulation of the final netlist, the project faults).
-  Of the own checks, these passed on it: scan shift through all 12 chains,
-  the scan capture check on all 12 macros, the STIL replay, the SVF replay
-  on the final netlist with its fault and wrong-code cases, the bump check,
-  the macro observability check and the final database check. The RTL
-  reset simulation could not run (see Open), and the Liberty check failed
-  on the models of that run's flow (fixed, see the next items).
-- The views of R14's final database are committed under views/, written by
-  the flow of commit f7e46b5, and sign-off's `rebuilt` passes with them.
+- Run R16, the layout of the mended RTL: routed with no router violation,
+  the ECO stage found nothing to repair, and `signoff run
+  signoff/ste1024.toml --record` gave `SIGNOFF PASS` (30 checks passed,
+  among them timing in all four modes at three corners, clocks, electrical,
+  DRC, LVS, IR drop, power, crossings, equivalence, gate simulation of the
+  final netlist, rebuilt, the project faults). Every own check of
+  `make own-checks` passed on it: scan shift through all 12 chains, the scan
+  capture check on all 12 macros, the STIL replay, the SVF replay on the
+  final netlist with its fault and wrong-code cases, the reset simulation of
+  the synthesized netlist with its three bad cases, the Liberty check at
+  SS, TT and FF with its bad cases, the bump check, the macro observability
+  check and the final database check.
+- The ECO stage repairs slew and load with margins of 5% (commit 19c7802).
+  With 10%, it buffered a 101-pin net at 91% of the slew limit on R16's
+  routed layout, and its reroute ended with 70 router markers; the scripts
+  of that stage are the same but for the two margins.
+- The views of R16's final database are committed under views/ (commit
+  ac20ac0), and sign-off's `rebuilt` passes with them.
 - Liberty models whose data inputs are timed with the sign-off driver, with
-  its lumped delay taken back out of the setup and hold arcs (commit
-  f7e46b5). `make check-liberty-model` passes at SS, TT and FF on R14's
-  database, within +0.4 ps with derates, and its bad cases are caught. The
-  models of commit 6e1e50b's flow, with an ideal early edge at the data
-  inputs, were up to 6.7 ps optimistic at the hold arc of `tap_tms`.
+  its lumped delay taken back out of the setup and hold arcs. `make
+  check-liberty-model` passes at SS, TT and FF on R16's database, within
+  +0.4 ps with derates, and its bad cases are caught.
 - Flow stages kept by a sha1 of their inputs, so that a new checkout does
   not rebuild a layout whose inputs did not change.
 - Four faults at the ports mended in the RTL of commit a02497f, each with a
@@ -124,16 +129,20 @@ The targets are compared with the measured figures in the following table.
 
 ### Open
 
-- Release 2.0 is not signed off and not released. The release run, one
-  `make signoff FLOW_CPUS=0-6 SIGNOFF_ARGS=--record` of the release commit
-  in a clean checkout with build/ linked to an empty folder, followed by
-  `signoff run signoff/ste1024.toml --release`, has not been made. It takes
-  about four hours on seven cores. Sign-off's `record` check fails until
-  that run writes the `ste1024` rows of runs/signoff.csv. Run R15, a clean
-  clone of commit 567fe0a at the same seven threads, repeated R14's final
-  and ECO databases bit for bit and rebuilt the views committed then, so
-  the release run is expected to rebuild the committed views
-  (runs/r15_clean_clone.rst).
+- Release 2.0 is not released. The release run, one `make signoff
+  FLOW_CPUS=0-7 SIGNOFF_ARGS=--record` of the release commit in a clean
+  checkout with build/ linked to an empty folder, followed by `signoff run
+  signoff/ste1024.toml --release`, has not been made. It takes about two
+  and a half hours on eight cores. Run R16 was laid out at the same eight
+  threads, but its steps ran at several commits (see Status), so it is not
+  that run. Run R15 repeated R14's databases bit for bit from a clean clone
+  at a fixed thread count (runs/r15_clean_clone.rst).
+- Placement of R16 missed the plan's +100 ps of setup slack before
+  detailed routing (specification, section 9.3) with +85.9 ps, on a func
+  path from `mt_elect_ready` through eleven cells into the cascade's quiet
+  timer, whose RTL did not change. The run was routed because global
+  routing had no overflow and +20.1 ps after repair (R14: +23.6 ps); the
+  routed layout signs off with +36.0 ps of setup slack.
 - The four-state reset simulation on the RTL (`make reset-x`) cannot run:
   Icarus Verilog 13 stops while elaborating rtl/ste_walk.sv (lines 132 to
   135, variable-indexed part-selects of a packed two-dimensional port),
@@ -142,11 +151,13 @@ The targets are compared with the measured figures in the following table.
   three bad cases.
 - The flow's merged constraints leave `scan_en` free, so repair after the
   clock tree spent itself on `scan_en` paths into scan-enable pins that no
-  sign-off mode times (R14, -140.1 ps before repair, 6,342 hold buffers).
-- The worst setup paths of R14 in func (+82.5 ps) and capture (+54.5 ps)
-  run from the insert unit's original handle register through the free
-  map's 1,024-to-1 probe into the order-store macros' address and observe
-  pins, not through the per-macro copies of the handle.
+  sign-off mode times (R16, -168.3 ps before repair with its margin, 6,320
+  hold buffers).
+- The worst setup path of R16 in capture (+36.0 ps) runs from the insert
+  unit's original handle register through the free map's 1,024-to-1 probe
+  into an order-store wrapper's observe register, not through the
+  per-macro copies of the handle. In func the worst (+54.8 ps) runs from
+  the insert unit's level register into a sweep's occupancy bits.
 - The die area is not yet a goal of the lock. The outline above is the one
   frozen with the netlist.
 - Four mutants survive. Two are in the SRAM wrappers' observe logic, which
@@ -162,8 +173,8 @@ The targets are compared with the measured figures in the following table.
   port select and the insert's write timing, which were run on the unit
   modules and are not part of the repository. No equivalence proof of the
   whole engine against release 1.1's was made.
-- The cell count stands 32% above the planned 50,000 instances, below the
-  locked ceiling.
+- The cell count stands 31% above the planned 50,000 instances (65,743),
+  below the locked ceiling.
 - The Liberty models' input arcs hold exactly the chip's 5% derates. A chip
   that derates otherwise must write the models again. No check shows that
   a chip derates the instance and sets no check derate on it.
@@ -186,12 +197,12 @@ This runs the model's tests, `signoff run signoff/ste1024.toml --only
 lock,design,bench,coverage,mutants`, the flow of `ste1024` through global
 placement with scan stitching, the constraint, macro and supply checks, the
 database check of floorplan, pins and chains, and `signoff run --early` on
-the placed database. CI runs it through .ci/run, which passed on commit 6a18998 in 18 minutes
-with run R15 sharing the machine.
+the placed database. CI runs it through .ci/run, which passed on commit
+51a51bc in 11 minutes with run R16's flow sharing the machine.
 
 ## Sign-off, views and release
 
-    make signoff FLOW_CPUS=0-6 SIGNOFF_ARGS=--record
+    make signoff FLOW_CPUS=0-7 SIGNOFF_ARGS=--record
     signoff run signoff/ste1024.toml --release --out build/signoff/release
 
 `make signoff` runs the flow from synthesis to the ECO stage on the routed
@@ -199,8 +210,8 @@ database, writes the hand-off views from a parasitics-only sign-off run,
 then runs `signoff run signoff/ste1024.toml` and the project's own checks
 (`make own-checks`) side by side, and the run report (`make run-report`:
 worst paths, placed and routed pictures, drop maps). The flow repeats
-exactly only at the same thread count, which `FLOW_CPUS` sets (seven for
-run R14).
+exactly only at the same thread count, which `FLOW_CPUS` sets (eight for
+run R16).
 
 `make views` writes the hand-off views into build/views from the final
 database and sign-off's parasitics, as given in the following table.
@@ -227,7 +238,7 @@ protocols.
 |---|---|---|---|
 | 1.0 | `ste`, 768 ticks, 10 macros | 05ebd82 | `make signoff FLOW_CPUS=0-13` |
 | 1.1 | `ste`, 768 ticks, 10 macros | ed8b7e1 | `make signoff FLOW_CPUS=0-13` (rebuilds 1.0's database first) |
-| 2.0 | `ste1024`, 1,024 ticks, 12 macros | this tree, not yet released | `make signoff FLOW_CPUS=0-6` |
+| 2.0 | `ste1024`, 1,024 ticks, 12 macros | this tree, not yet released | `make signoff FLOW_CPUS=0-7` |
 
 Each command is followed by `signoff run signoff/NAME.toml --release` with
 that release's configuration (signoff/ste.toml for 1.0 and 1.1).
