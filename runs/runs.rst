@@ -29,11 +29,12 @@ R12    82a2967        patch       +10.8    0        +7.6    0         0      12,
 R13    38c6573        global rt   +34.7    0        --      0         --     12,536      outline frozen, D4 path
 R14    6e1e50b        GDS         +54.5    0        +11.1   0         0      13,787      views of ste1024 committed
 R15    6e1e50b        GDS         +54.5    0        +11.1   0         0      13,787      R14 repeated from a clean clone
+R16    a02497f        GDS         +36.0    0        +11.8   0         0      13,766      four port faults mended
 =====  =============  ==========  =======  =======  ======  ========  =====  ==========  =========================
 
 The area column is the synthesized chip area with macros, from the synthesis
 report, up to R03 and for R13, and the placed cell and macro area from
-sign-off for R04 to R12, R14 and R15. Runs R13 to R15 build level ``ste1024``
+sign-off for R04 to R12 and R14 to R16. Runs R13 to R16 build level ``ste1024``
 (1,024 ticks, twelve macros). R13's slack is the placed slack, as for R01 to
 R03, and R14's is sign-off's (its placed slack was +121.5 ps).
 Overflow is global routing's, and DRC counts the detailed router's markers as
