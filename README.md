@@ -243,6 +243,13 @@ protocols.
 Each command is followed by `signoff run signoff/NAME.toml --release` with
 that release's configuration (signoff/ste.toml for 1.0 and 1.1).
 
+Release 1.1 is release 1.0's routed layout with a metal-only patch on spare
+cells. Its patch scripts are kept in flow/release_1_1/ (patch.tcl and
+patch_cones.py, as they were at commit ed8b7e1). They run only at commit
+ed8b7e1, from its flow/patch.tcl and flow/patch_cones.py in its `make
+signoff`; no target of this tree runs them. The layout of 2.0 is a new run
+from synthesis and needs no patch.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -251,7 +258,7 @@ that release's configuration (signoff/ste.toml for 1.0 and 1.1).
 | tb/ | self-checking testbench, SRAM models and the four-state reset simulation |
 | model/ | Python transaction model and its tests |
 | constraints/ | one SDC for each mode, with shared port budgets |
-| flow/ | ORFS configuration, floorplan and bump generators, scan stitching, Tcl hooks, ECO stage, views, checks, scan and MBIST replays |
+| flow/ | ORFS configuration, floorplan and bump generators, scan stitching, Tcl hooks, ECO stage, views, checks, scan and MBIST replays; release 1.1's patch scripts in flow/release_1_1/, run by no target |
 | signoff/ | sign-off configuration, the locked limits (ste1024 and the kept ste copy) and the pending list |
 | views/ | committed LEF, Liberty and SDC views |
 | doc/ | specification, interface, integration notes, test protocol, review table, pictures |
