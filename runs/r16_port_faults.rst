@@ -103,13 +103,13 @@ budget) through eleven cells into the quiet timer, a path of the func
 mode. Its RTL did not change: the accepted election loads the quiet timer,
 as before. Synthesis gave it eleven levels of logic, among them an
 ``INVx1`` driving four loads at a 157 ps slew and a ``NAND2x1`` driving
-nine at 146 ps, which the tree's repair resized. The plan's rule that
+nine at 146 ps. The plan's rule that
 routing starts only with at least +100 ps of setup slack at placement at SS
 in func (specification, section 9.3) is therefore not met by this run
-(R14: +121.5 ps). The run went on, since global routing had no overflow and
-+20.1 ps after its repair, against R14's +23.6 ps, so the loss that the
-rule guards against had already been taken; sign-off's timing of the
-routed layout is the measure.
+(R14: +121.5 ps). The run was routed, since global routing had no
+overflow and read +20.1 ps after its repair, against R14's +23.6 ps;
+sign-off's timing of the routed layout is the measure. On the routed
+layout the path reads +55.8 ps in func at SS, 1 ps behind the worst.
 
 The clock tree and its repair gave the following lines::
 
@@ -200,7 +200,19 @@ crossing into the ``pclk`` synchronizer had no entry and the entry for
 register in the synchronizer entry, and the run above passed crossings 14
 of 14.
 
-Every check passed: lock, rebuilt (8 of 8 with the committed views),
+Once the recorded figures were committed (commit 2760d62), ``signoff run
+signoff/ste1024.toml --release`` ran on the same build (32 minutes) and
+gave::
+
+    PASS  faults       6 of 6 items passed, 478 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ste1024: 31 passed; not applicable: frozen, antenna, levels
+
+This is not the release run of 2.0, which the README defines as one
+``make signoff`` of a single commit in a clean checkout followed by
+``--release``: R16's stages ran at commits a02497f to 1f5e675.
+
+In the run with ``--record``, every check passed: lock, rebuilt (8 of 8 with the committed views),
 placement, size, structure, grid, design, crossings, lvs (0 shorts, 0 of
 69,464 nets open), parasitics, electrical, corners, slack (84 items),
 equiv, coverage (99.72% of lines, 99.02% of branches), macros, bench (17 of

@@ -134,7 +134,9 @@ The targets are compared with the measured figures in the following table.
   checkout with build/ linked to an empty folder, followed by `signoff run
   signoff/ste1024.toml --release`, has not been made. It takes about two
   and a half hours on eight cores. Run R16 was laid out at the same eight
-  threads, but its steps ran at several commits (see Status), so it is not
+  threads, and `signoff run signoff/ste1024.toml --release` passed on its
+  build at commit 2760d62 (31 checks, record and the release fault among
+  them), but its steps ran at several commits (see Status), so it is not
   that run. Run R15 repeated R14's databases bit for bit from a clean clone
   at a fixed thread count (runs/r15_clean_clone.rst).
 - Placement of R16 missed the plan's +100 ps of setup slack before
