@@ -232,8 +232,11 @@ and bump checks of D5 passed on runs R13 and R14 before routing. In the
 the SVF replay of all 12 macros, its fault case with exactly the two
 planted macros failing, and the capture check on 12 wrappers (D2);
 ``equiv`` (D3); a worst routed setup slack of +82.6 ps in ``func`` at SS
-(D4); the final database check and both bump checks (D5). The release run
-of 2.0 has not been made.
+(D4); the final database check and both bump checks (D5). Run R16, the
+layout of the RTL of commit a02497f, passed the same covers on its routed
+layout, with a worst routed setup slack of +54.8 ps in ``func`` at SS, but
+its placement read +85.9 ps, so D4's cover of +100 ps at placement is not
+met by that run. The release run of 2.0 has not been made.
 
 .. list-table::
    :header-rows: 1

@@ -200,7 +200,7 @@ lock,design,bench,coverage,mutants`, the flow of `ste1024` through global
 placement with scan stitching, the constraint, macro and supply checks, the
 database check of floorplan, pins and chains, and `signoff run --early` on
 the placed database. CI runs it through .ci/run, which passed on commit
-51a51bc in 11 minutes with run R16's flow sharing the machine.
+77eacee in 17 minutes.
 
 ## Sign-off, views and release
 
