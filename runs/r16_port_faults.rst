@@ -265,8 +265,9 @@ cascade's 57.52 mW).
 Own checks
 ==========
 
-The own checks of ``make own-checks`` ran beside the sign-off, with the
-parasitics of the views' sign-off run (``SIGNOFF_OUT=build/signoff/views-input``):
+``make -k own-checks`` ran on the same build at commit ac20ac0, beside the
+first sign-off run and then the second, with the parasitics of the views'
+sign-off run (``SIGNOFF_OUT=build/signoff/views-input``):
 
 - bumps-check and its bad case, final-check (0 failures; utilization
   0.551; chains 554 and 555, spread 0.18%; 246 SLVT cells of 69,498,

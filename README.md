@@ -25,9 +25,10 @@ level `ste1024` (signoff/ste1024.toml with the locked
 signoff/ste1024.limits.toml). Its layout is signed off (`SIGNOFF PASS`), and
 it is not released. The figures below are from run R16
 (runs/r16_port_faults.rst): the RTL of commit a02497f laid out in a clean
-clone by the flow of commit 19c7802, its views committed at ac20ac0, and
-`signoff run signoff/ste1024.toml --record` and the own checks run on that
-build at commits 8f27f1f and 1f5e675, unless a row says otherwise.
+clone by the flow of commit 19c7802, its views committed at ac20ac0, the
+own checks run on that build at ac20ac0 (the MBIST replays at 1f5e675), and
+`signoff run signoff/ste1024.toml --record` at 8f27f1f, unless a row says
+otherwise.
 
 Releases 1.0 and 1.1 (level `ste`, 768 ticks, ten macros) are signed off and
 stay buildable from their own commits, 05ebd82 and ed8b7e1 ("Building the
